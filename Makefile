@@ -136,7 +136,7 @@ $(FLOW_BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch
 	$(call run_stage,3_2_scan_stitch,scan_stitch)
 
 $(STAMPS)/3_3_resize: $(FLOW_BUILD)/3_2_scan_stitch.odb FORCE
-	@$(STAMP) $@ $< flow/resize.tcl $(COMMON) $(FLOW_SDC) \
+	@$(STAMP) $@ $< flow/resize.tcl flow/stacks.tcl $(COMMON) $(FLOW_SDC) \
 	    -- CAND_OUTPUT_ECO_NS=$(CAND_OUTPUT_ECO_NS) REPAIR_PASSES=$(REPAIR_PASSES)
 
 $(FLOW_BUILD)/3_3_resize.odb: $(STAMPS)/3_3_resize
@@ -155,7 +155,7 @@ $(FLOW_BUILD)/3_place.odb: $(STAMPS)/3_place
 cts: $(FLOW_BUILD)/4_cts.odb
 
 $(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl $(COMMON) $(FLOW_SDC) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) \
+	@$(STAMP) $@ $< flow/cts.tcl flow/clock_trim.tcl $(COMMON) $(FLOW_SDC) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) \
 	    REPAIR_PASSES=$(REPAIR_PASSES)
 
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts
@@ -169,10 +169,19 @@ global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 
 $(STAMPS)/5_1_grt: $(FLOW_BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl $(COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $< flow/global_route.tcl flow/stacks.tcl $(COMMON) $(FLOW_SDC)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(call run_stage,5_1_grt,global_route)
+
+# A short global route of any placed stage, to judge a placement or a tree
+# before the real route: make route-trial TRIAL_DB=3_place.odb
+TRIAL_DB ?= 3_place.odb
+.PHONY: route-trial
+route-trial:
+	TRIAL_DB=$(TRIAL_DB) $(OPENROAD) flow/route_trial.tcl > $(FLOW_BUILD)/logs/trial_$(basename $(TRIAL_DB)).log 2>&1
+	@grep -A8 "Final congestion report" $(FLOW_BUILD)/reports/trial_$(basename $(TRIAL_DB))_route.txt
+	@grep FLW-0060 $(FLOW_BUILD)/logs/trial_$(basename $(TRIAL_DB)).log
 
 $(STAMPS)/5_2_route: $(FLOW_BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< flow/detail_route.tcl $(COMMON) $(FLOW_SDC)

@@ -13,13 +13,43 @@ estimate_parasitics -placement
 # Liberty allows a fanout of 8 on IHP, clock nets included, so leaf clusters
 # hold 8 sinks at most. Buffers every 300 um gave the shortest tree, because
 # each extra stage adds more delay than the wire that it drives.
+# The clock gates and SRAM clock pins form the root tree. Left to itself the
+# builder clustered them four at a time over up to 1,729 um, so that gates at
+# opposite ends of the core shared a buffer (3.07 ns insertion, 1.09 ns skew
+# with derates); clusters of at most 250 um gave 2.50 ns and 0.81 ns (run 006).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 100 -distance_between_buffers 300 \
+    -macro_clustering_size 4 -macro_clustering_max_diameter 250 \
     -repair_clock_nets
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # SDC is read again once the tree exists.
 set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree trim
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] clock_trim.tcl]
+utl::info FLW 70 "[trim_clock_fanout 8 sg13g2_buf_8] clock nets split for the fanout limit of 8"
+estimate_parasitics -placement
+
+# The builder balances gated against free branches coarsely, so sinks that
+# end early are delayed until every sink of core_clk lies within 0.5 ns of
+# the latest, which leaves 0.1 ns below the skew limit for routing.
+unset_timing_derate
+for {set pass 1} {$pass <= 4} {incr pass} {
+    lassign [trim_early_sinks core_clk 0.5 sg13g2_buf_2] delayed latest threshold
+    utl::info FLW 71 [format "pass %d: %d early sinks of core_clk delayed (latest sink %.3f ns, threshold %.3f ns)" \
+        $pass $delayed $latest $threshold]
+    if {$delayed == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
 read_constraints $flow_sdc
 estimate_parasitics -placement
 

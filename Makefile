@@ -38,6 +38,8 @@ PLACE_DENSITY      := 0.60
 CAND_OUTPUT_ECO_NS := 4.2
 REPAIR_PASSES      := 20
 MAX_ROUTING_LAYER  := Metal5
+# Share of tracks global routing leaves free on Metal2, Metal3, Metal4, Metal5
+GRT_ADJUSTMENTS    ?= 0.50 0.50 0.10 0.15
 HOLD_MARGIN_NS     := 0.05
 SMALL_WHEEL_REGS   := sw_frame_q sw_bcid_q segment_q
 
@@ -46,7 +48,7 @@ STAMPS     := $(FLOW_BUILD)/stamps
 LOGS       := $(FLOW_BUILD)/logs
 
 export FLOW_BUILD PLATFORM_DIR THREADS MATCH_SEGMENTS CORE_PERIOD_PS UTILIZATION PLACE_DENSITY
-export CAND_OUTPUT_ECO_NS REPAIR_PASSES MAX_ROUTING_LAYER SMALL_WHEEL_REGS SRAM_LEFS SRAM_LIBS_SLOW RTL_FILES
+export CAND_OUTPUT_ECO_NS REPAIR_PASSES MAX_ROUTING_LAYER GRT_ADJUSTMENTS SMALL_WHEEL_REGS SRAM_LEFS SRAM_LIBS_SLOW RTL_FILES
 export SRAM_LIBS_FAST HOLD_MARGIN_NS FUNC_SDC
 export LIB_SLOW := $(STDCELL_LIB)
 export LIB_FAST := $(STDCELL_FAST)
@@ -155,7 +157,7 @@ $(FLOW_BUILD)/3_place.odb: $(STAMPS)/3_place
 cts: $(FLOW_BUILD)/4_cts.odb
 
 $(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/clock_trim.tcl $(COMMON) $(FLOW_SDC) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) \
+	@$(STAMP) $@ $< flow/cts.tcl flow/clock_trim.tcl flow/stacks.tcl $(COMMON) $(FLOW_SDC) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) \
 	    REPAIR_PASSES=$(REPAIR_PASSES)
 
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts
@@ -169,7 +171,8 @@ global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 
 $(STAMPS)/5_1_grt: $(FLOW_BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/stacks.tcl $(COMMON) $(FLOW_SDC)
+	@$(STAMP) $@ $< flow/global_route.tcl flow/stacks.tcl $(COMMON) $(FLOW_SDC) \
+	    -- GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(call run_stage,5_1_grt,global_route)

@@ -61,6 +61,18 @@ proc load_stage {odb sdc {corners slow}} {
 }
 
 # ----------------------------------------------------------------------------
+# Routing capacity
+# ----------------------------------------------------------------------------
+# GRT_ADJUSTMENTS holds the share of tracks that global routing leaves free
+# on Metal2 to Metal5, for pin access and the detailed router.
+proc set_routing_capacity {} {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(GRT_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 proc report_stage {stage {corners slow}} {

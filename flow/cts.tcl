@@ -33,6 +33,17 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# The builder does not know that a wire can't cross the west macros (nor the
+# pT pair) north to south: a leaf net of the free tree had sinks in both
+# channels and one gated leaf had sinks on both sides of the pT pair (run
+# 006). Such clock nets are led round the stack like the data nets of stage
+# 3_3, with strong buffers, before the tree is trimmed.
+set stack_prefix stack_clock
+source [file join [file dirname [info script]] stacks.tcl]
+utl::info FLW 72 "[lead_all_crossings CLOCK sg13g2_buf_16] clock nets led round the macro stacks"
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] clock_trim.tcl]
 utl::info FLW 70 "[trim_clock_fanout 8 sg13g2_buf_8] clock nets split for the fanout limit of 8"
 estimate_parasitics -placement

@@ -14,12 +14,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # Layer capacity
 # ----------------------------------------------------------------------------
 # Metal2 and Metal3 keep spare tracks for pin access, because a crowded
-# Metal2 slows the detailed router more than anything else.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
+# Metal2 slows the detailed router more than anything else. With 0.65 on
+# Metal2 and 0.15 on Metal4 the corridor ran out of north-south tracks and
+# nets spilled over the west macros (354 units on a five-round trial of the
+# tree database); 0.5 and 0.1 left 1 unit (run 006).
+set_routing_capacity
 
 # ----------------------------------------------------------------------------
 # Nets across the macro stacks
@@ -62,7 +61,26 @@ global_connect
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+# Left to itself the router restarts its rounds after dropping the clock
+# nets' spacing rules and never stops while overflow remains (run 006), so
+# it is cut off after 50 rounds. Any overflow left then stops the flow
+# before detailed routing; the database is kept under another name.
+file delete -force $reports/5_1_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt \
+    -allow_congestion -verbose
+set overflow 0
+if {[file exists $reports/5_1_congestion.rpt]} {
+    set report [open $reports/5_1_congestion.rpt]
+    foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+        incr overflow $amount
+    }
+    close $report
+}
+if {$overflow > 0} {
+    write_db $build/5_1_grt_overflow.odb
+    utl::error FLW 54 "global route left $overflow units of overflow (reports/5_1_congestion.rpt)"
+}
+utl::info FLW 55 "global route without overflow"
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_antenna $corners

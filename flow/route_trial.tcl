@@ -13,11 +13,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set stem  [file rootname $::env(TRIAL_DB)]
 
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
+set_routing_capacity
 
 utl::redirectFileBegin $reports/trial_${stem}_route.txt
 global_route -congestion_iterations 5 -allow_congestion \

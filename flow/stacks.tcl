@@ -14,7 +14,7 @@ proc um {value} {
 # The column buffers of successive nets are spread over a band of the free
 # column, by the golden-ratio sequence, so that their wires do not crowd
 # one column of routing cells along the macros' edge (run 006).
-set ::column_band 150.0
+set ::column_band 230.0
 set ::column_count 0
 proc column_offset {} {
     incr ::column_count
@@ -22,8 +22,8 @@ proc column_offset {} {
     return [expr {$fraction * $::column_band}]
 }
 
-proc lead_round {net low high x} {
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+proc lead_round {net low high x {master_name sg13g2_buf_4}} {
+    set buffer_master [[ord::get_db] findMaster $master_name]
     set halo 40.0
     set core [$::block getCoreArea]
 
@@ -110,6 +110,7 @@ proc lead_round {net low high x} {
         incr ::stack_buffers
         set buffer [odb::dbInst_create $::block $buffer_master "${::stack_prefix}_buffer_$::stack_buffers"]
         set output [odb::dbNet_create $::block "${::stack_prefix}_net_$::stack_buffers"]
+        $output setSigType [$net getSigType]
         [$buffer findITerm A] connect $input
         [$buffer findITerm X] connect $output
         $buffer setLocation [expr {round($buffer_x * $::dbu)}] [expr {round($buffer_y * $::dbu)}]
@@ -125,7 +126,7 @@ proc lead_round {net low high x} {
 
 # Nets with pins on both sides of a macro, one of them in its shadow. The
 # router may take the L-shaped route over the macro for these as well.
-proc macro_crossings {} {
+proc macro_crossings {{sig_type SIGNAL}} {
     set macros {}
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -135,7 +136,7 @@ proc macro_crossings {} {
     }
     set found [dict create]
     foreach net [$::block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        if {[$net getSigType] ne $sig_type || [$net isSpecial]} {
             continue
         }
         set points {}
@@ -207,10 +208,10 @@ proc split_crossings {file} {
 
 # Every net that has pins on both sides of a macro, one of them in its
 # shadow, is led round the stack once. Returns the number of nets led.
-proc lead_all_crossings {} {
+proc lead_all_crossings {{sig_type SIGNAL} {master_name sg13g2_buf_4}} {
     set led 0
-    dict for {name crossing} [macro_crossings] {
-        incr led [lead_round {*}$crossing]
+    dict for {name crossing} [macro_crossings $sig_type] {
+        incr led [lead_round {*}$crossing $master_name]
     }
     return $led
 }

@@ -171,7 +171,7 @@ global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 
 $(STAMPS)/5_1_grt: $(FLOW_BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/stacks.tcl $(COMMON) $(FLOW_SDC) \
+	@$(STAMP) $@ $< flow/global_route.tcl flow/stacks.tcl flow/routing.tcl $(COMMON) $(FLOW_SDC) \
 	    -- GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
@@ -192,6 +192,17 @@ $(STAMPS)/5_2_route: $(FLOW_BUILD)/5_1_grt.odb FORCE
 $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(call run_stage,5_2_route,detail_route)
 
+# Timing repair on extracted parasitics of the routed block
+.PHONY: route-eco
+route-eco: $(FLOW_BUILD)/5_3_route_eco.odb
+
+$(STAMPS)/5_3_route_eco: $(FLOW_BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< flow/route_eco.tcl flow/routing.tcl $(COMMON) $(FLOW_SDC) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) \
+	    GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(FLOW_BUILD)/5_3_route_eco.odb: $(STAMPS)/5_3_route_eco
+	$(call run_stage,5_3_route_eco,route_eco)
+
 # ============================================================================
 # Final database and GDS
 # ============================================================================
@@ -199,7 +210,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(STAMPS)/6_final: $(FLOW_BUILD)/5_2_route.odb FORCE
+$(STAMPS)/6_final: $(FLOW_BUILD)/5_3_route_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(COMMON) $(FLOW_SDC)
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final

@@ -65,22 +65,29 @@ global_connect
 # nets' spacing rules and never stops while overflow remains (run 006), so
 # it is cut off after 50 rounds. Any overflow left then stops the flow
 # before detailed routing; the database is kept under another name.
-file delete -force $reports/5_1_congestion.rpt
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt \
-    -allow_congestion -verbose
-set overflow 0
-if {[file exists $reports/5_1_congestion.rpt]} {
-    set report [open $reports/5_1_congestion.rpt]
-    foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $report]] {
-        incr overflow $amount
-    }
-    close $report
-}
-if {$overflow > 0} {
-    write_db $build/5_1_grt_overflow.odb
-    utl::error FLW 54 "global route left $overflow units of overflow (reports/5_1_congestion.rpt)"
-}
-utl::info FLW 55 "global route without overflow"
+source [file join [file dirname [info script]] routing.tcl]
+route_without_overflow 5_1_grt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# The routed wires are longer than the placement estimate, most of all the
+# detours round the stacks: the first route read -0.70 ns setup and -0.52 ns
+# hold at the slow corner, the hold misses on SRAM data pins whose clock is
+# padded late (run 006). Both are repaired on the route's parasitics, and
+# the whole block is routed again, which takes well under a minute.
+estimate_parasitics -global_routing
+report_stage 5_1_grt_first_route $corners
+# With 20 passes and no last gasp, repair stopped at -0.325 ns here; the
+# full repair with up to 100 passes met setup on the same database (run
+# 006). A margin of 50 ps is kept for extraction after detailed routing.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 20
+detailed_placement
+check_placement
+global_connect
+route_without_overflow 5_1_grt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_antenna $corners

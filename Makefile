@@ -282,6 +282,8 @@ ci-place: global-place
 # target of its own, and one that is missing fails the run.
 SIGNOFF_CHECKS := check-scan check-four-state check-clock
 SIGNOFF_OUT    := build/signoff/slc
+# --record renews runs/signoff.csv, whose figures the record check holds later runs to
+SIGNOFF_ARGS   ?=
 
 # The command's verdict is kept in a file, so that the own checks still run
 # after a failed sign-off and the target fails at the end.
@@ -289,7 +291,7 @@ SIGNOFF_OUT    := build/signoff/slc
 signoff: gds
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); status=0; \
-	signoff run signoff/slc.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/slc.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt; \
 	echo $$status > $(LOGS)/signoff_status.txt
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)

@@ -2,8 +2,8 @@
 # route_eco.tcl : timing repair on the routed database
 # ============================================================================
 # The last setup and hold misses are repaired on extracted parasitics of the
-# routed block. Only the nets of new, resized or moved cells lose their
-# wires and are routed again; the rest of the routing stays.
+# routed block, with only the repair's own cells moving, and the block is
+# then routed again.
 source [file dirname [info script]]/common.tcl
 
 set corners {slow fast}
@@ -13,6 +13,13 @@ set_routing_capacity
 
 set block [ord::get_db_block]
 
+# The nominal extraction of the kit's rules. This view disagrees with
+# sign-off, which reads its own SPEF per corner: after the first detailed
+# route it read hold -0.83 ns on 602 endpoints and setup +0.35 ns, where
+# sign-off found hold met and setup -1.64 ns (run 006). Repairing on the
+# SPEF read back per corner crashed the setup repair (signal 11 in the
+# global router's pin positions, from UnbufferMove), so this stage still
+# repairs on this view; see the open items.
 proc extract {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -27,13 +34,36 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# Extraction puts the flops' clocks up to 0.55 ns ahead of the SRAM clock
-# pins, which the placement estimate had not shown, and the SRAM inputs
-# need 0.8 to 1.0 ns of hold at the slow corner: 602 endpoints missed hold
-# by up to 0.83 ns after the first detailed route (run 006).
+# Setup first, then hold with setup kept.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 repair_timing -setup -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
+set hold_cells 0
+# The SRAM inputs need 0.8 to 1.0 ns of hold at the slow corner, and the
+# repair can leave some short (RSZ-0064). Each SRAM input still short of the
+# margin gets a delay cell right in front of it, for up to four rounds; the
+# SRAM inputs have over 5 ns of setup slack. The new nets have no
+# parasitics until the block is extracted again.
+for {set round 1} {$round <= 4} {incr round} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN_NS) \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set inst [$block findInst [file dirname [get_full_name $pin]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend short $pin
+        }
+    }
+    utl::info FLW 83 "hold round $round: [llength $short] SRAM inputs short of hold"
+    if {[llength $short] == 0} {
+        break
+    }
+    foreach pin $short {
+        incr ::hold_cells
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+            -buffer_name hold_delay_$::hold_cells -net_name hold_delay_net_$::hold_cells
+    }
+}
 
 # New and resized cells are legalized; cells that did not change are locked
 # so that only the repair's own cells move.
@@ -52,59 +82,38 @@ foreach inst $unchanged {
 }
 check_placement
 
-# Nets of every cell that is new, resized or moved lose their wires.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+# Every wire is cleared and the block is routed again. Keeping the other
+# nets' wires failed: the detailed router could not read back some of its
+# own patches from the database (DRT-1010, run 006).
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-set cleared 0
-dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr cleared
     }
 }
-utl::info FLW 80 "[dict size $touched] nets touched by the repair, $cleared wires cleared"
+utl::info FLW 80 "$cleared wires cleared"
 global_connect
-
-# Guides for every net, then the detailed router, which keeps the wires it
-# finds and routes the nets that have none.
 source [file join [file dirname [info script]] routing.tcl]
 route_without_overflow 5_3_route_eco
-detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# The global route's antenna repair left 37 nets over the ratio once the
-# detailed router had laid the real wires (run 006). Diodes are added on the
-# routed wires and the router runs again, up to three times.
-for {set round 1} {$round <= 3} {incr round} {
-    utl::teeStringBegin
-    check_antennas -report_file $reports/5_3_antennas.txt
-    set messages [utl::teeStringEnd]
-    if {![regexp {Found (\d+) net violations} $messages -> antenna_nets]} {
-        utl::error FLW 81 "no antenna count in check_antennas' messages"
-    }
-    utl::info FLW 82 "antenna round $round: $antenna_nets nets over the ratio"
-    if {$antenna_nets == 0} {
-        break
-    }
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-    check_placement
-    global_connect
-    detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
-}
+# The global route's antenna repair with a margin of 20% found nothing, yet
+# the detailed route left 37 nets over the ratio (run 006), so the margin is
+# 50% here.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
+check_placement
+global_connect
+
+detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/5_3_antennas.txt
 
+# The database is written before extraction, which drops the detailed
+# router's patches: saved after it, the block had 9,700 minimum-area
+# violations at sign-off (run 006).
+save_stage 5_3_route_eco
 extract
 report_stage 5_3_route_eco $corners
-save_stage 5_3_route_eco

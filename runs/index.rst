@@ -57,3 +57,11 @@ clock tree and routing exist.
      - 7,890 before the fix, 382 on the last trial after it
      - none
      - not measured
+   * - 006-route
+     - GDS and a whole sign-off run
+     - -1.644 (sign-off, slow)
+     - 49.99 over 82 endpoints (sign-off)
+     - met at every corner (sign-off)
+     - 0 at global route
+     - 0 from the router; 3 Metal2 spacing markers at sign-off
+     - 51.6% at global route

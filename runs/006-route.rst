@@ -137,7 +137,16 @@ with 0 violations in about 10 minutes.
 
 The minimum-area markers came from the order in stage 5_3: the database was
 written after extraction, which drops the detailed router's patches. The
-stage now writes it first. The own checks of ``make signoff`` passed: scan
+stage now writes it first.
+
+A second ``make signoff SIGNOFF_ARGS=--record`` on commit ``e82e01a``
+rebuilt stage 5_3 with that order (the same repair, route and timing as
+before) and recorded runs/signoff.csv. Routing and DRC are now clean (no
+marker from the router's checker, none from the kit's deck), LVS is clean,
+and the other figures are those of the first run. It still ended SIGNOFF
+FAIL, because the pending rows for routing and DRC had nothing left to
+cover. With those rows removed, ``signoff run signoff/slc.toml`` on the
+same GDS and database gave the verdict in the README. The own checks of ``make signoff`` passed: scan
 shift through all eight chains of the final netlist, the four-state run on
 RTL and netlist (773 cycles, no unknown output), and the clock tree on the
 final database with its extracted SPEF:
@@ -178,8 +187,8 @@ final database with its extracted SPEF:
   hold delay cell off the shared CSR address net to the SRAM pins.
 * Clock slew at the typical corner: the early-sink trim uses
   ``sg13g2_buf_2``; a leaf needs a stronger buffer.
-* Antennas after detailed routing, the Metal2 spacing markers, the SRAM
-  input slews and the one partly extracted net.
+* Antennas after detailed routing, the SRAM input slews and the one partly
+  extracted net.
 * The small-wheel and output-register guides of stage 3_1 use an API that
   the placer does not read and have never acted.
 

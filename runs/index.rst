@@ -63,5 +63,5 @@ clock tree and routing exist.
      - 49.99 over 82 endpoints (sign-off)
      - met at every corner (sign-off)
      - 0 at global route
-     - 0 from the router; 3 Metal2 spacing markers at sign-off
+     - 0 (router's checker and the kit's deck)
      - 51.6% at global route

@@ -146,7 +146,10 @@ marker from the router's checker, none from the kit's deck), LVS is clean,
 and the other figures are those of the first run. It still ended SIGNOFF
 FAIL, because the pending rows for routing and DRC had nothing left to
 cover. With those rows removed, ``signoff run signoff/slc.toml`` on the
-same GDS and database gave the verdict in the README. The own checks of ``make signoff`` passed: scan
+same GDS and database gave SIGNOFF OPEN: 25 checks pass, and antenna,
+parasitics, slack, clocks and electrical are open, each with its row in
+signoff/pending. runs/route/signoff.txt holds that run's summary and the
+worst setup path. The own checks of ``make signoff`` passed: scan
 shift through all eight chains of the final netlist, the four-state run on
 RTL and netlist (773 cycles, no unknown output), and the clock tree on the
 final database with its extracted SPEF:

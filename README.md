@@ -11,7 +11,8 @@ serializer 8 cycles after the big-wheel strobe. A 32-bit AHB-Lite slave on the
 
 ![Routed layout](runs/route/layout.png)
 
-The block is not signed off. It is routed, filled and streamed to GDS on its
+The block is not signed off: the last sign-off run ends SIGNOFF OPEN
+(runs/route/signoff.txt). It is routed, filled and streamed to GDS on its
 L-shaped floorplan, and a whole `make signoff` run has judged it. LVS, IR
 drop, power, hold, the bench, coverage, mutants, equivalence and the clock
 trees' own targets pass, and routing and DRC are clean; setup at the slow

@@ -20,11 +20,13 @@ PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 STDCELL_LIB    := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST   := $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_TYP    := $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS          := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_LEFS      := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SRAM_LIBS_SLOW := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 SRAM_LIBS_FAST := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+SRAM_LIBS_TYP  := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 GDS_FILES      := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 IMAGE_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
@@ -49,9 +51,10 @@ LOGS       := $(FLOW_BUILD)/logs
 
 export FLOW_BUILD PLATFORM_DIR THREADS MATCH_SEGMENTS CORE_PERIOD_PS UTILIZATION PLACE_DENSITY
 export CAND_OUTPUT_ECO_NS REPAIR_PASSES MAX_ROUTING_LAYER GRT_ADJUSTMENTS SMALL_WHEEL_REGS SRAM_LEFS SRAM_LIBS_SLOW RTL_FILES
-export SRAM_LIBS_FAST HOLD_MARGIN_NS FUNC_SDC
+export SRAM_LIBS_FAST SRAM_LIBS_TYP HOLD_MARGIN_NS FUNC_SDC
 export LIB_SLOW := $(STDCELL_LIB)
 export LIB_FAST := $(STDCELL_FAST)
+export LIB_TYP  := $(STDCELL_TYP)
 export TMPDIR   := /tmp
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
@@ -192,16 +195,28 @@ $(STAMPS)/5_2_route: $(FLOW_BUILD)/5_1_grt.odb FORCE
 $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(call run_stage,5_2_route,detail_route)
 
-# Timing repair on extracted parasitics of the routed block
+# Repair on the routed block's extracted parasitics
+ECO_FILES := flow/route_eco.tcl flow/views.tcl flow/extract.tcl $(COMMON) $(FLOW_SDC)
 .PHONY: route-eco
-route-eco: $(FLOW_BUILD)/5_3_route_eco.odb
+route-eco: $(FLOW_BUILD)/5_4_route_eco.odb
 
 $(STAMPS)/5_3_route_eco: $(FLOW_BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< flow/route_eco.tcl flow/routing.tcl $(COMMON) $(FLOW_SDC) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) \
-	    GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
+$(FLOW_BUILD)/5_3_route_eco.odb: export ECO_IN  := 5_2_route
+$(FLOW_BUILD)/5_3_route_eco.odb: export ECO_OUT := 5_3_route_eco
 $(FLOW_BUILD)/5_3_route_eco.odb: $(STAMPS)/5_3_route_eco
 	$(call run_stage,5_3_route_eco,route_eco)
+
+# A second round on the first one's wires: the nets that the first round
+# changed are routed anew, and their extraction differs from its estimate.
+$(STAMPS)/5_4_route_eco: $(FLOW_BUILD)/5_3_route_eco.odb FORCE
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(FLOW_BUILD)/5_4_route_eco.odb: export ECO_IN  := 5_3_route_eco
+$(FLOW_BUILD)/5_4_route_eco.odb: export ECO_OUT := 5_4_route_eco
+$(FLOW_BUILD)/5_4_route_eco.odb: $(STAMPS)/5_4_route_eco
+	$(call run_stage,5_4_route_eco,route_eco)
 
 # ============================================================================
 # Final database and GDS
@@ -210,8 +225,8 @@ $(FLOW_BUILD)/5_3_route_eco.odb: $(STAMPS)/5_3_route_eco
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(STAMPS)/6_final: $(FLOW_BUILD)/5_3_route_eco.odb FORCE
-	@$(STAMP) $@ $< flow/final.tcl $(COMMON) $(FLOW_SDC)
+$(STAMPS)/6_final: $(FLOW_BUILD)/5_4_route_eco.odb FORCE
+	@$(STAMP) $@ $< flow/final.tcl flow/views.tcl flow/extract.tcl $(COMMON) $(FLOW_SDC)
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(call run_stage,6_final,final)

@@ -5,7 +5,7 @@ source [file dirname [info script]]/common.tcl
 
 set corners {slow fast}
 set ::clock_tree_built 1
-load_stage 5_3_route_eco.odb $flow_sdc $corners
+load_stage 5_4_route_eco.odb $flow_sdc $corners
 
 # ----------------------------------------------------------------------------
 # Final utilization
@@ -55,11 +55,10 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Extraction drops the router's patches, so it follows the database and DEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+# The saved database is extracted in a child session with sign-off's rules
+# (views.tcl); 6_final.spef holds the nominal parasitics.
+source [file join [file dirname [info script]] views.tcl]
+read_extracted 6_final $corners
 report_stage 6_final $corners
 
 utl::redirectFileBegin $reports/6_final_clock_latency.txt

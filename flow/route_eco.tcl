@@ -1,49 +1,141 @@
 # ============================================================================
-# route_eco.tcl : timing repair on the routed database
+# route_eco.tcl : repair on the routed block's extracted parasitics
 # ============================================================================
-# The last setup and hold misses are repaired on extracted parasitics of the
-# routed block, with only the repair's own cells moving, and the block is
-# then routed again.
+# One round of repair on the routed database, read with the parasitics that
+# sign-off extracts (same rules, same corner scaling), so that the repair
+# sees the slack that sign-off will see. Only the repair's own cells move;
+# the nets whose pins changed lose their wires and are routed again, the
+# other wires stay as the router left them.
+#
+# ECO_IN names the routed stage to start from, ECO_OUT the stage written.
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/views.tcl
 
-set corners {slow fast}
+set in_stage  $::env(ECO_IN)
+set out_stage $::env(ECO_OUT)
 set ::clock_tree_built 1
-load_stage 5_2_route.odb $flow_sdc $corners
+load_routed_stage $in_stage.odb $flow_sdc
 set_routing_capacity
+# Nets that the repair creates or changes have no extracted parasitics. The
+# placement estimate is made first so that the repair estimates those nets
+# again as it changes them; the extraction then replaces it on every net it
+# covers. Without the estimate, new nets counted as bare pins: a repair
+# that read +0.07 ns left -1.45 ns once routed, behind sg13g2_buf_1 cells
+# driving 320 fF (run 007).
+estimate_parasitics -placement
+read_extracted $in_stage
+report_stage ${out_stage}_before {slow typ fast}
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
-# The nominal extraction of the kit's rules. This view disagrees with
-# sign-off, which reads its own SPEF per corner: after the first detailed
-# route it read hold -0.83 ns on 602 endpoints and setup +0.35 ns, where
-# sign-off found hold met and setup -1.64 ns (run 006). Repairing on the
-# SPEF read back per corner crashed the setup repair (signal 11 in the
-# global router's pin positions, from UnbufferMove), so this stage still
-# repairs on this view; see the open items.
-proc extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+# What each net connects, with where its cells stand and what they are, to
+# find after the repair the nets whose wires no longer fit their pins.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                [[$inst getMaster] getName] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [list PIN [$bterm getName]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
 }
 
-extract
-report_stage 5_3_before_eco $corners
-
-# Where every cell stands and what it is, to find what the repair touched.
-set before [dict create]
+set before_nets [net_signatures]
+set before_insts [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    dict set before_insts [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Setup first, then hold with setup kept.
+global_route -start_incremental
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-repair_timing -setup -repair_tns 100 -max_passes 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew at the typical corner
+# ----------------------------------------------------------------------------
+# Sign-off holds every clock pin to 150 ps at the typical corner. After the
+# first route 38 pins were over it, up to 354 ps (run 006): sinks behind
+# the early-sink trim's sg13g2_buf_2, and leaves of sg13g2_buf_16 whose
+# sinks lie far apart. The slow sinks of each driver get an sg13g2_buf_8
+# amid them, which then drives them. (Resizing the driver in place with
+# replace_cell left the estimator inconsistent, EST-0104, run 007.)
+set clock_slew_target 0.135
+proc corner_slew {pin corner} {
+    utl::redirectStringBegin
+    report_slews -scenes $corner -digits 3 $pin
+    set text [utl::redirectStringEnd]
+    if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
+        utl::error FLW 113 "no slew for [get_full_name $pin]: $text"
+    }
+    return [expr {max($rise, $fall)}]
+}
+# The slowest corner's slew is read first, and the typical one only where
+# that is over the target.
+proc slow_clock_sinks {target} {
+    set by_driver [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $target || [corner_slew $pin typ] <= $target} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        dict lappend by_driver $driver $pin
+    }
+    return $by_driver
+}
+set clock_fixes 0
+for {set round 1} {$round <= 3} {incr round} {
+    set by_driver [slow_clock_sinks $clock_slew_target]
+    utl::info FLW 110 "clock slew round $round: [dict size $by_driver] drivers with sinks over $clock_slew_target ns"
+    if {[dict size $by_driver] == 0} {
+        break
+    }
+    dict for {driver sinks} $by_driver {
+        set x 0
+        set y 0
+        foreach pin $sinks {
+            set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$db_inst getLocation] px py
+            incr x $px
+            incr y $py
+        }
+        set count [llength $sinks]
+        incr clock_fixes
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sinks \
+            -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+            -buffer_name clock_slew_buffer_$clock_fixes -net_name clock_slew_net_$clock_fixes
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and setup
+# ----------------------------------------------------------------------------
+# Buffer removal is left out: on these parasitics it crashed in the global
+# router's pin positions (signal 11 from UnbufferMove, run 006).
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100 -skip_buffer_removal
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# An SRAM input short of hold gets a delay cell right in front of it, so
+# that the delay stays off the logic that shares its net; the SRAM inputs
+# have over 5 ns of setup slack. Then the rest is repaired with setup kept.
 set hold_cells 0
-# The SRAM inputs need 0.8 to 1.0 ns of hold at the slow corner, and the
-# repair can leave some short (RSZ-0064). Each SRAM input still short of the
-# margin gets a delay cell right in front of it, for up to four rounds; the
-# SRAM inputs have over 5 ns of setup slack. The new nets have no
-# parasitics until the block is extracted again.
 for {set round 1} {$round <= 4} {incr round} {
     set short {}
     foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN_NS) \
@@ -59,19 +151,21 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
     foreach pin $short {
-        incr ::hold_cells
+        incr hold_cells
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
-            -buffer_name hold_delay_$::hold_cells -net_name hold_delay_net_$::hold_cells
+            -buffer_name sram_hold_$hold_cells -net_name sram_hold_net_$hold_cells
     }
 }
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10 -skip_buffer_removal
 
-# New and resized cells are legalized; cells that did not change are locked
-# so that only the repair's own cells move.
+# ----------------------------------------------------------------------------
+# Legalize the new and resized cells only
+# ----------------------------------------------------------------------------
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before_insts $name] 2] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
     }
@@ -81,39 +175,64 @@ foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }
 check_placement
+global_connect
 
-# Every wire is cleared and the block is routed again. Keeping the other
-# nets' wires failed: the detailed router could not read back some of its
-# own patches from the database (DRT-1010, run 006).
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+# ----------------------------------------------------------------------------
+# Route the changed nets again
+# ----------------------------------------------------------------------------
+set after_nets [net_signatures]
+set rerouted 0
+dict for {name pins} $after_nets {
+    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $pins} {
         continue
     }
+    set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr cleared
+    }
+    incr rerouted
+}
+set moved 0
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before_insts $name] x y master
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+        incr moved
     }
 }
-utl::info FLW 80 "$cleared wires cleared"
-global_connect
-source [file join [file dirname [info script]] routing.tcl]
-route_without_overflow 5_3_route_eco
+utl::info FLW 111 "ECO: $added cells added, $resized resized, $moved moved; $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/${out_stage}_congestion.rpt
 
-# The global route's antenna repair with a margin of 20% found nothing, yet
-# the detailed route left 37 nets over the ratio (run 006), so the margin is
-# 50% here.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
-check_placement
-global_connect
+detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 
-detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/5_3_antennas.txt
+# ----------------------------------------------------------------------------
+# Antennas on the detailed wires
+# ----------------------------------------------------------------------------
+# The global route's repair predicted none of the 55 nets that the detailed
+# wires broke the rule on (run 006); here the check reads the real wires,
+# and each round of diodes is routed in.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $reports/${out_stage}_antennas_$round.txt]
+    utl::info FLW 112 "antenna round $round: $violations nets over the ratio"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    check_placement
+    global_connect
+    detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/${out_stage}_antennas.txt
 
-# The database is written before extraction, which drops the detailed
-# router's patches: saved after it, the block had 9,700 minimum-area
-# violations at sign-off (run 006).
-save_stage 5_3_route_eco
-extract
-report_stage 5_3_route_eco $corners
+save_stage $out_stage
+read_extracted $out_stage
+report_stage $out_stage {slow typ fast}

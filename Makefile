@@ -198,7 +198,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 # Repair on the routed block's extracted parasitics
 ECO_FILES := flow/route_eco.tcl flow/views.tcl flow/extract.tcl $(COMMON) $(FLOW_SDC)
 .PHONY: route-eco
-route-eco: $(FLOW_BUILD)/5_4_route_eco.odb
+route-eco: $(FLOW_BUILD)/5_5_route_eco.odb
 
 $(STAMPS)/5_3_route_eco: $(FLOW_BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
@@ -208,8 +208,9 @@ $(FLOW_BUILD)/5_3_route_eco.odb: export ECO_OUT := 5_3_route_eco
 $(FLOW_BUILD)/5_3_route_eco.odb: $(STAMPS)/5_3_route_eco
 	$(call run_stage,5_3_route_eco,route_eco)
 
-# A second round on the first one's wires: the nets that the first round
-# changed are routed anew, and their extraction differs from its estimate.
+# Two more rounds, each on the last one's wires: the nets that a round
+# changes are routed anew, and their extraction differs from its estimate.
+# A round with nothing to repair passes its input on.
 $(STAMPS)/5_4_route_eco: $(FLOW_BUILD)/5_3_route_eco.odb FORCE
 	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
@@ -218,6 +219,14 @@ $(FLOW_BUILD)/5_4_route_eco.odb: export ECO_OUT := 5_4_route_eco
 $(FLOW_BUILD)/5_4_route_eco.odb: $(STAMPS)/5_4_route_eco
 	$(call run_stage,5_4_route_eco,route_eco)
 
+$(STAMPS)/5_5_route_eco: $(FLOW_BUILD)/5_4_route_eco.odb FORCE
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(FLOW_BUILD)/5_5_route_eco.odb: export ECO_IN  := 5_4_route_eco
+$(FLOW_BUILD)/5_5_route_eco.odb: export ECO_OUT := 5_5_route_eco
+$(FLOW_BUILD)/5_5_route_eco.odb: $(STAMPS)/5_5_route_eco
+	$(call run_stage,5_5_route_eco,route_eco)
+
 # ============================================================================
 # Final database and GDS
 # ============================================================================
@@ -225,7 +234,7 @@ $(FLOW_BUILD)/5_4_route_eco.odb: $(STAMPS)/5_4_route_eco
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(STAMPS)/6_final: $(FLOW_BUILD)/5_4_route_eco.odb FORCE
+$(STAMPS)/6_final: $(FLOW_BUILD)/5_5_route_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/views.tcl flow/extract.tcl $(COMMON) $(FLOW_SDC)
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final

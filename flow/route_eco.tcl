@@ -97,6 +97,22 @@ proc slow_clock_sinks {target} {
     }
     return $by_driver
 }
+# A round that finds nothing to repair writes its input unchanged.
+set worst_setup [sta::worst_slack -max]
+set worst_hold  [sta::worst_slack -min]
+set antennas    [check_antennas -report_file $reports/${out_stage}_antennas_before.txt]
+set slow_sinks  [dict size [slow_clock_sinks $clock_slew_target]]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 114 [format "before the round: setup %.3f ns, hold %.3f ns, %d antenna nets, %d slow clock drivers, %d slew and capacitance misses" \
+    $worst_setup $worst_hold $antennas $slow_sinks $electrical]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $antennas == 0 && $slow_sinks == 0 && $electrical == 0} {
+    utl::info FLW 115 "nothing to repair: $out_stage is $in_stage"
+    save_stage $out_stage
+    file copy -force $::build/$in_stage.spef $::build/$out_stage.spef
+    report_stage $out_stage {slow typ fast}
+    exit
+}
+
 set clock_fixes 0
 for {set round 1} {$round <= 3} {incr round} {
     set by_driver [slow_clock_sinks $clock_slew_target]
@@ -127,7 +143,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # Buffer removal is left out: on these parasitics it crashed in the global
 # router's pin positions (signal 11 from UnbufferMove, run 006).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100 -skip_buffer_removal
+# The nets that a round changes are routed anew and read worse once
+# extracted than their placement estimate: rounds that repaired to +0.05 ns
+# read -0.286 and -0.114 ns after routing (run 007). The margin is 0.1 ns.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
 # Hold

@@ -143,6 +143,41 @@ for {set round 1} {$round <= 3} {incr round} {
 # Buffer removal is left out: on these parasitics it crashed in the global
 # router's pin positions (signal 11 from UnbufferMove, run 006).
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design judges a net by its placement estimate, so it leaves a
+# driver that only the extracted wire puts over its capacitance limit: six
+# pins stayed over through three rounds, SRAM data outputs on 224 um of
+# detour among them (run 007). Such a driver gets an sg13g2_buf_8 beside
+# its pin, which takes over all its loads.
+proc capacitance_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_capacitance -violators
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+set cap_buffers 0
+foreach name [capacitance_violators] {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+        utl::error FLW 116 "capacitance violator $name is not one output pin"
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        utl::error FLW 117 "no position for $name"
+    }
+    incr cap_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name cap_buffer_$cap_buffers -net_name cap_net_$cap_buffers
+}
+utl::info FLW 118 "$cap_buffers drivers over their capacitance limit buffered at the pin"
 # The nets that a round changes are routed anew and read worse once
 # extracted than their placement estimate: rounds that repaired to +0.05 ns
 # read -0.286 and -0.114 ns after routing (run 007). The margin is 0.1 ns.

@@ -97,15 +97,42 @@ proc slow_clock_sinks {target} {
     }
     return $by_driver
 }
+# Nets that the extraction covers only in part. The wire of net11880 came
+# out of extraction in two pieces, its driver cut off from its loads, though
+# sign-off's trace of the layout and LVS find it connected (run 007). It
+# joins its loads at a stacked via with a minimum-area patch. Routing the
+# net again, and sizing its driver up, drew the same junction and the same
+# split; a buffer amid the loads, which then drives them, changed the
+# net's topology and the extraction covered it whole.
+proc partly_extracted_drivers {} {
+    utl::redirectStringBegin
+    report_parasitic_annotation -report_unannotated
+    set text [utl::redirectStringEnd]
+    set drivers {}
+    set partial 0
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set partial 1
+        } elseif {[regexp {^Found } $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+            lappend drivers $driver
+        }
+    }
+    return $drivers
+}
+set partial_drivers [partly_extracted_drivers]
+
 # A round that finds nothing to repair writes its input unchanged.
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set antennas    [check_antennas -report_file $reports/${out_stage}_antennas_before.txt]
 set slow_sinks  [dict size [slow_clock_sinks $clock_slew_target]]
 set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 114 [format "before the round: setup %.3f ns, hold %.3f ns, %d antenna nets, %d slow clock drivers, %d slew and capacitance misses" \
-    $worst_setup $worst_hold $antennas $slow_sinks $electrical]
-if {$worst_setup >= 0 && $worst_hold >= 0 && $antennas == 0 && $slow_sinks == 0 && $electrical == 0} {
+utl::info FLW 114 [format "before the round: setup %.3f ns, hold %.3f ns, %d antenna nets, %d slow clock drivers, %d slew and capacitance misses, %d nets extracted in part" \
+    $worst_setup $worst_hold $antennas $slow_sinks $electrical [llength $partial_drivers]]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $antennas == 0 && $slow_sinks == 0 && $electrical == 0
+        && [llength $partial_drivers] == 0} {
     utl::info FLW 115 "nothing to repair: $out_stage is $in_stage"
     save_stage $out_stage
     file copy -force $::build/$in_stage.spef $::build/$out_stage.spef
@@ -135,6 +162,35 @@ for {set round 1} {$round <= 3} {incr round} {
             -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
             -buffer_name clock_slew_buffer_$clock_fixes -net_name clock_slew_net_$clock_fixes
     }
+}
+
+# ----------------------------------------------------------------------------
+# Nets extracted in part
+# ----------------------------------------------------------------------------
+# An sg13g2_buf_2 amid the loads takes them over; the repair below sizes it.
+set split_count 0
+foreach name $partial_drivers {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+        utl::error FLW 121 "driver $name of a net extracted in part is not one pin"
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found px py
+        if {!$found} {
+            utl::error FLW 122 "no position for [get_full_name $load]"
+        }
+        incr x $px
+        incr y $py
+    }
+    set count [llength $loads]
+    incr split_count
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+        -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+        -buffer_name split_buffer_$split_count -net_name split_net_$split_count
+    utl::info FLW 123 "$name drives a net extracted in part: its $count loads go to split_buffer_$split_count"
 }
 
 # ----------------------------------------------------------------------------

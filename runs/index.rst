@@ -65,3 +65,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0 (router's checker and the kit's deck)
      - 51.6% at global route
+   * - 007-route-eco
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +0.126 (sign-off, slow)
+     - 0
+     - +0.080 (sign-off, fast)
+     - 0 at global route
+     - 0 (router's checker and the kit's deck)
+     - 51.7% before fill

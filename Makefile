@@ -18,9 +18,12 @@ FUNC_SDC       := constraints/slc_func.sdc
 # ----------------------------------------------------------------------------
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-STDCELL_LIB    := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-STDCELL_FAST   := $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-STDCELL_TYP    := $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# The platform's cell Liberty is the view that sign-off times with. The
+# kit's newer release has other delay tables, which read the worst setup
+# path 0.115 ns slower (run 008).
+STDCELL_LIB    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS          := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_LEFS      := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)

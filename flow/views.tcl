@@ -55,4 +55,10 @@ proc read_extracted {stage {corners {slow typ fast}}} {
         read_spef -corner $corner $spef
         file delete $spef
     }
+
+    # The port budgets' reference registers are chosen when the SDC is read,
+    # by their clock arrival. Sign-off reads it with the parasitics loaded,
+    # so it is read again here; read before them, the choice moved the port
+    # paths' slack by 10 ps (run 008).
+    read_constraints $::flow_sdc
 }

@@ -37,16 +37,19 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 # ----------------------------------------------------------------------------
 # Libraries of the corner
 # ----------------------------------------------------------------------------
-set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# Cell views as sign-off reads them, from the flow's platform
+set stdcell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 switch -- $corner {
     slow {
         set cell_view sg13g2_stdcell_slow_1p08V_125C
         set sram_view slow_1p08V_125C
+        set wire_scale 1.12
     }
     fast {
         set cell_view sg13g2_stdcell_fast_1p32V_m40C
         set sram_view fast_1p32V_m55C
+        set wire_scale 0.88
     }
     default {
         puts "FAIL  unknown corner $corner"
@@ -79,9 +82,17 @@ set_propagated_clock [all_clocks]
 # off and every sink has one arrival.
 unset_timing_derate
 
+# Wire capacitance is scaled as sign-off scales it at each corner.
 if {$spef ne "" && [file exists $spef]} {
-    read_spef $spef
-    set parasitics "extracted ([file tail $spef])"
+    set scaled [file rootname $report]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $wire_scale PF/" $spef > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $wire_scale PF\$" $scaled}]} {
+        puts "FAIL  no capacitance unit line in $spef"
+        exit 1
+    }
+    read_spef $scaled
+    file delete $scaled
+    set parasitics "extracted ([file tail $spef], capacitance x$wire_scale)"
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement

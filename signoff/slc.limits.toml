@@ -115,3 +115,9 @@ max    = 9
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# Outline: the L die that 46% starting utilization gives, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+max    = 3940000

@@ -41,6 +41,7 @@ CORE_PERIOD_PS     := 8317
 UTILIZATION        := 0.46
 PLACE_DENSITY      := 0.60
 CAND_OUTPUT_ECO_NS := 4.2
+SW_INPUT_ECO_NS    := 4.4
 REPAIR_PASSES      := 20
 MAX_ROUTING_LAYER  := Metal5
 # Share of tracks global routing leaves free on Metal2, Metal3, Metal4, Metal5
@@ -53,7 +54,7 @@ STAMPS     := $(FLOW_BUILD)/stamps
 LOGS       := $(FLOW_BUILD)/logs
 
 export FLOW_BUILD PLATFORM_DIR THREADS MATCH_SEGMENTS CORE_PERIOD_PS UTILIZATION PLACE_DENSITY
-export CAND_OUTPUT_ECO_NS REPAIR_PASSES MAX_ROUTING_LAYER GRT_ADJUSTMENTS SMALL_WHEEL_REGS SRAM_LEFS SRAM_LIBS_SLOW RTL_FILES
+export CAND_OUTPUT_ECO_NS SW_INPUT_ECO_NS REPAIR_PASSES MAX_ROUTING_LAYER GRT_ADJUSTMENTS SMALL_WHEEL_REGS SRAM_LEFS SRAM_LIBS_SLOW RTL_FILES
 export SRAM_LIBS_FAST SRAM_LIBS_TYP HOLD_MARGIN_NS FUNC_SDC
 export LIB_SLOW := $(STDCELL_LIB)
 export LIB_FAST := $(STDCELL_FAST)
@@ -132,7 +133,7 @@ place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/images/3_place_layout.png
 
 $(STAMPS)/3_1_global_place: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/2_3_pdn.odb flow/global_place.tcl $(COMMON) \
-	    -- PLACE_DENSITY=$(PLACE_DENSITY) SMALL_WHEEL_REGS="$(SMALL_WHEEL_REGS)"
+	    -- PLACE_DENSITY=$(PLACE_DENSITY)
 
 $(FLOW_BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place
 	$(call run_stage,3_1_global_place,global_place)
@@ -267,6 +268,9 @@ $(FLOW_BUILD)/images/%_layout.png: $(FLOW_BUILD)/%.odb flow/images.tcl flow/layo
 	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_BUILD)/images/$*.def -rd lefs="$(IMAGE_LEFS)" \
 	    -rd heatmap=$(FLOW_BUILD)/images/$*_rudy.csv -rd image=$(FLOW_BUILD)/images/$*_congestion.png \
 	    >> $(LOGS)/images_$*.log 2>&1
+	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_BUILD)/images/$*.def -rd lefs="$(IMAGE_LEFS)" \
+	    -rd cells=$(FLOW_BUILD)/images/$*_cells.csv -rd placement=1 -rd image=$(FLOW_BUILD)/images/$*_registers.png \
+	    >> $(LOGS)/images_$*.log 2>&1
 
 # Pictures and report excerpts of the last placement go to runs/place.
 .PHONY: publish-place
@@ -278,12 +282,23 @@ publish-place: place
 	cp $(FLOW_BUILD)/reports/synth_cells.txt runs/place/synth_cells.txt
 	cp $(FLOW_BUILD)/reports/floorplan_size.txt runs/place/floorplan_size.txt
 
+# Estimated slack of the port paths once the small-wheel pins are moved
+# and both port budgets tightened, from the routed block.
+.PHONY: eco-reach
+eco-reach: $(FLOW_BUILD)/6_final.odb
+	REACH_DB=$(FLOW_BUILD)/6_final.odb REACH_SPEF=$(FLOW_BUILD)/6_final.spef \
+	    REACH_REPORT=$(FLOW_BUILD)/reports/6_final_eco_reach.txt \
+	    $(OPENROAD) scripts/eco_reach.tcl > $(LOGS)/eco_reach.log 2>&1 || { tail -5 $(LOGS)/eco_reach.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/6_final_eco_reach.txt
+
 # Pictures and report excerpts of the routed block go to runs/route.
 .PHONY: publish-route
-publish-route: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/images/6_final_layout.png
+publish-route: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/images/6_final_layout.png eco-reach
 	mkdir -p runs/route
 	cp $(FLOW_BUILD)/images/6_final_layout.png runs/route/layout.png
 	cp $(FLOW_BUILD)/images/6_final_congestion.png runs/route/congestion.png
+	cp $(FLOW_BUILD)/images/6_final_registers.png runs/route/registers.png
+	cp $(FLOW_BUILD)/reports/6_final_eco_reach.txt runs/route/eco_reach.txt
 	head -14 $(FLOW_BUILD)/reports/6_final_timing.txt > runs/route/timing.txt
 	cp $(FLOW_BUILD)/reports/scan_chains_summary.txt runs/route/scan_chains.txt
 

@@ -5,13 +5,6 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 3_3_resize.odb $flow_sdc
 
-# The register guides have done their work in global placement. The
-# legalizer is left free of them, because with regions it stalled for more
-# than ten minutes without progress.
-foreach region [[ord::get_db_block] getRegions] {
-    odb::dbRegion_destroy $region
-}
-
 # The legalizer reads the corridor's density cap as a hard blockage and
 # then has to move the corridor's cells more than 200 um. The cap has
 # shaped global placement already, so it is made soft here.

@@ -66,7 +66,7 @@ styles = {
     "TopMetal1": ("#ff8000", 1, 1),
 }
 shown = {"OUTLINE", "PLACEMENT_BLK", "REGIONS", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
-if heatmap_file:
+if heatmap_file or globals().get("placement"):
     shown = {"OUTLINE"}
 
 iterator = view.begin_layers()
@@ -90,19 +90,23 @@ while not iterator.at_end():
 # ----------------------------------------------------------------------------
 # The DEF reader gives standard cells no outline, so their boxes come from a
 # list that the flow writes.
+# Small-wheel input registers are red and candidate output registers orange.
+cell_kinds = {"cell": (999, 0x3050a0), "small_wheel": (997, 0xe02020), "output": (998, 0xf08000)}
 if cells_file and not heatmap_file:
-    cell_layer = layout.layer(pya.LayerInfo(999, 0, "CELLS"))
+    cell_layers = {kind: layout.layer(pya.LayerInfo(number, 0, kind.upper())) for kind, (number, _) in cell_kinds.items()}
     with open(cells_file) as stream:
         for row in csv.reader(stream):
-            box = pya.DBox(*[float(value) for value in row])
-            top.shapes(cell_layer).insert(box.to_itype(layout.dbu))
-    properties = pya.LayerPropertiesNode()
-    properties.source = "999/0"
-    properties.fill_color = 0x3050a0
-    properties.frame_color = 0x3050a0
-    properties.dither_pattern = 0
-    properties.width = 0
-    view.insert_layer(view.begin_layers(), properties)
+            box = pya.DBox(*[float(value) for value in row[:4]])
+            kind = row[4] if len(row) > 4 else "cell"
+            top.shapes(cell_layers[kind]).insert(box.to_itype(layout.dbu))
+    for kind, (number, color) in cell_kinds.items():
+        properties = pya.LayerPropertiesNode()
+        properties.source = "%d/0" % number
+        properties.fill_color = color
+        properties.frame_color = color
+        properties.dither_pattern = 0
+        properties.width = 0
+        view.insert_layer(view.begin_layers(), properties)
 
 # ----------------------------------------------------------------------------
 # Heat map

@@ -97,13 +97,14 @@ proc slow_clock_sinks {target} {
     }
     return $by_driver
 }
-# Nets that the extraction covers only in part. The wire of net11880 came
-# out of extraction in two pieces, its driver cut off from its loads, though
-# sign-off's trace of the layout and LVS find it connected (run 007). It
-# joins its loads at a stacked via with a minimum-area patch. Routing the
-# net again, and sizing its driver up, drew the same junction and the same
-# split; a buffer amid the loads, which then drives them, changed the
-# net's topology and the extraction covered it whole.
+# Nets that the extraction covers only in part. The extraction first
+# rewrites each router wire as a tree, and where one path starts exactly
+# at the end of the one before, at a point that three more wire points
+# share (a stacked Via1 and Via2 with a wire leaving it), that rewrite can
+# cut the tree in two (run 009). The wire itself is whole, as the layout
+# trace and LVS show, and sign-off's extraction cuts it the same way.
+# Routing such a net again draws the same paths in the same order, so a
+# buffer amid its loads takes them over, which gives the net another wire.
 proc partly_extracted_drivers {} {
     utl::redirectStringBegin
     report_parasitic_annotation -report_unannotated

@@ -54,20 +54,20 @@ proc trim_drive {net loads master_name} {
 }
 
 # Splits a load list in halves along its longer axis until each part holds
-# at most 'limit' loads.
-proc trim_split {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
+# at most 'limit' loads within 'span' um (width plus height).
+proc trim_split {loads limit {span 1e9}} {
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $limit && $width + $height <= $span} {
+        return [list $loads]
+    }
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $index $loads]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [trim_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [trim_split [lrange $sorted $half end] $limit]]
+    return [concat [trim_split [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [trim_split [lrange $sorted $half end] $limit $span]]
 }
 
 # ----------------------------------------------------------------------------
@@ -110,8 +110,10 @@ proc trim_clock_fanout {limit master_name} {
 # The builder balances gated against free branches coarsely. The register
 # sinks of a leaf net that are more than 'window' ns ahead of the domain's
 # latest sink move to one more buffer on that net, which delays them
-# together; the other sinks stay. Arrivals are read without derates, as the
-# clock tree report reads them.
+# together; the other sinks stay. Early sinks more than 100 um apart get a
+# buffer each: one buffer amid sinks 1.5 mm apart drove them at 0.6 ns of
+# slew (run 011). Arrivals are read without derates, as the clock tree
+# report reads them.
 proc trim_early_sinks {clock window master_name} {
     set arrivals [dict create]
     set latest 0.0
@@ -140,7 +142,9 @@ proc trim_early_sinks {clock window master_name} {
         if {[llength $early] == 0} {
             continue
         }
-        trim_drive $net $early $master_name
+        foreach group [trim_split $early 8 100.0] {
+            trim_drive $net $group $master_name
+        }
         incr delayed [llength $early]
     }
     return [list $delayed $latest $threshold]
@@ -148,4 +152,175 @@ proc trim_early_sinks {clock window master_name} {
 
 if {![info exists ::trim_buffers]} {
     set ::trim_buffers 0
+}
+
+# ----------------------------------------------------------------------------
+# Leaves behind the stack buffers
+# ----------------------------------------------------------------------------
+# A clock net led round a stack ends at a far buffer (sg13g2_buf_16). Where
+# that buffer drives one leaf buffer of at most 'limit' sinks, the leaf only
+# adds a stage (155 ps for u_window_a.read_a_q, the latest sinks of run 007),
+# so the far buffer takes over its sinks and the leaf is removed.
+proc bypass_stack_leaves {prefix limit} {
+    set bypassed 0
+    foreach inst [$::block getInsts] {
+        if {![string match ${prefix}_buffer_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm X]]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set leaf [[lindex $loads 0] getInst]
+        if {![string match clkbuf_leaf_* [$leaf getName]]} {
+            continue
+        }
+        set leaf_net [[$leaf findITerm X] getNet]
+        set sinks [lsearch -all -inline -not [$leaf_net getITerms] [$leaf findITerm X]]
+        if {[llength $sinks] > $limit} {
+            continue
+        }
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $output
+        }
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+        incr bypassed
+    }
+    return $bypassed
+}
+
+# The far buffer stands in the free column beside the stack, level with the
+# far pins. Where those pins lie along one channel, more than 300 um off,
+# the whole channel was one wire: u_align.bw_frame_q[71] was driven over
+# 938 um at 255 ps of slew and became the latest sink once the routed
+# repair buffered it (run 007). Such a buffer moves half way to its pins.
+proc centre_far_stack_buffers {prefix} {
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {![string match ${prefix}_buffer_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] buffer_x buffer_y
+        set xs {}
+        set in_row 1
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {abs($pin_y - $buffer_y) > 50 * $::dbu} {
+                set in_row 0
+            }
+            lappend xs $pin_x
+        }
+        if {!$in_row || [llength $xs] == 0} {
+            continue
+        }
+        set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        if {abs($centre_x - $buffer_x) < 300 * $::dbu} {
+            continue
+        }
+        $inst setLocation [expr {round(($buffer_x + $centre_x) / 2.0)}] $buffer_y
+        incr moved
+    }
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Late sinks
+# ----------------------------------------------------------------------------
+# The builder does not see the macros, so a branch can cross the west stack
+# several times, two buffers a crossing: a few SRAM-side registers ended
+# 0.5 ns behind the rest (2.81 ns against 2.30 ns, run 011), and the early
+# trim cannot close that without breaking the insertion limit. A sink later
+# than the domain's 99th percentile by more than 'margin' moves to the
+# nearest clock buffer within 'radius' um that carries the same clock, gated
+# or free, has room under the fanout limit, and arrives early enough for
+# the sink to land inside the bulk.
+proc trim_clock_root {net} {
+    set seen 0
+    while {[set driver [$net getFirstOutput]] ne "NULL" && $seen < 64} {
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^sg13g2_buf_\d+$} [$master getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr seen
+    }
+    return [$net getName]
+}
+
+proc trim_late_sinks {clock margin radius limit} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late]} {
+            lappend arrivals [list $late $pin]
+        }
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set bulk [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}] 0]
+    set lowest [lindex $arrivals [expr {int(0.5 * ([llength $arrivals] - 1))}] 0]
+
+    # Clock buffers with room, by the clock that they carry
+    set buffers {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads >= $limit} {
+            continue
+        }
+        set arrival [get_property [get_pins [string map {"\\" ""} [$inst getName]]/X] arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend buffers [list $inst $net [trim_clock_root $net] $arrival [trim_um $x] [trim_um $y] $loads]
+    }
+
+    set moved 0
+    foreach row $arrivals {
+        lassign $row late pin
+        if {$late <= $bulk + $margin} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set root [trim_clock_root [$iterm getNet]]
+        lassign [$iterm getAvgXY] found px py
+        set px [trim_um $px]
+        set py [trim_um $py]
+        set best ""
+        foreach buffer $buffers {
+            lassign $buffer inst net buffer_root arrival bx by loads
+            set distance [expr {abs($bx - $px) + abs($by - $py)}]
+            if {$buffer_root ne $root || $distance > $radius || $loads >= $limit
+                    || $arrival < $lowest - 0.2 || $arrival > $bulk - 0.1 || $net eq [$iterm getNet]} {
+                continue
+            }
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $buffer $distance]
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 76 [format "late sink %s (%.3f ns) has no clock buffer within %.0f um" \
+                [get_full_name $pin] $late $radius]
+            continue
+        }
+        set buffer [lindex $best 0]
+        set index [lsearch -exact $buffers $buffer]
+        $iterm disconnect
+        $iterm connect [lindex $buffer 1]
+        lset buffers $index 6 [expr {[lindex $buffer 6] + 1}]
+        incr moved
+    }
+    return [list $moved $bulk]
 }

@@ -42,18 +42,33 @@ set dbu   [$block getDbUnitsPerMicron]
 set stack_prefix stack_clock
 source [file join [file dirname [info script]] stacks.tcl]
 utl::info FLW 72 "[lead_all_crossings CLOCK sg13g2_buf_16] clock nets led round the macro stacks"
-estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_trim.tcl]
+utl::info FLW 73 "[bypass_stack_leaves $stack_prefix 8] leaf buffers behind a stack buffer removed"
+utl::info FLW 74 "[centre_far_stack_buffers $stack_prefix] far stack buffers moved towards their pins"
+estimate_parasitics -placement
+
 utl::info FLW 70 "[trim_clock_fanout 8 sg13g2_buf_8] clock nets split for the fanout limit of 8"
 estimate_parasitics -placement
 
 # The builder balances gated against free branches coarsely, so sinks that
-# end early are delayed until every sink of core_clk lies within 0.5 ns of
-# the latest, which leaves 0.1 ns below the skew limit for routing.
+# end early are delayed until every sink of core_clk lies within 0.3 ns of
+# the latest. The platform's clock wire (2.49 ohm/um) reads long clock nets
+# two to three times slower than their extraction, which left a sink at the
+# end of a 1,092 um leaf untrimmed and made it the earliest after routing
+# (run 007). The trim therefore reads clock wires at the RC that fits the
+# extracted slow corner of run 007 (mean error +9 ps, against +176 ps).
+# An sg13g2_buf_2 as the trim buffer left four times as many sinks over
+# 150 ps of slew as the sg13g2_buf_4.
 unset_timing_derate
+set_wire_rc -clock -resistance 0.6e-3 -capacitance 1.62e-4
+estimate_parasitics -placement
+lassign [trim_late_sinks core_clk 0.05 400 8] moved bulk
+utl::info FLW 75 [format "%d late sinks of core_clk moved to an earlier clock buffer (99th percentile %.3f ns)" \
+    $moved $bulk]
+estimate_parasitics -placement
 for {set pass 1} {$pass <= 4} {incr pass} {
-    lassign [trim_early_sinks core_clk 0.5 sg13g2_buf_2] delayed latest threshold
+    lassign [trim_early_sinks core_clk 0.3 sg13g2_buf_4] delayed latest threshold
     utl::info FLW 71 [format "pass %d: %d early sinks of core_clk delayed (latest sink %.3f ns, threshold %.3f ns)" \
         $pass $delayed $latest $threshold]
     if {$delayed == 0} {
@@ -61,6 +76,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     estimate_parasitics -placement
 }
+source $::platform/setRC.tcl
 read_constraints $flow_sdc
 estimate_parasitics -placement
 

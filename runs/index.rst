@@ -73,3 +73,43 @@ clock tree and routing exist.
      - 0 at global route
      - 0 (router's checker and the kit's deck)
      - 51.7% before fill
+   * - 008-correlation
+     - no build; run 007's final database
+     - +0.125 (flow's view, was +0.010)
+     - 0
+     - +0.080 fast (flow's view, was +0.055)
+     - none
+     - none
+     - not measured
+   * - 009-net-split
+     - no build; run 007's databases
+     - none
+     - none
+     - none
+     - none
+     - none
+     - not measured
+   * - 010-register-guides
+     - global placement trials on run 007's stage 2_3
+     - none
+     - none
+     - none
+     - none
+     - none
+     - not measured
+   * - 011-clock-skew
+     - development builds from the clock trees
+     - +0.004 (flow's view, development build)
+     - 0
+     - +0.050 (flow's view)
+     - 0 at global route
+     - not measured
+     - not measured
+   * - 012-rebuild
+     - GDS, whole sign-off run: SIGNOFF FAIL (five SRAM input slews)
+     - +0.052 (sign-off, slow)
+     - 0
+     - +0.052 (sign-off, fast)
+     - 0 at global route
+     - 0 (router's checker and the kit's deck)
+     - not measured

@@ -202,13 +202,15 @@ foreach name $partial_drivers {
 repair_design -slew_margin 10 -cap_margin 10
 
 # repair_design judges a net by its placement estimate, so it leaves a
-# driver that only the extracted wire puts over its capacitance limit: six
-# pins stayed over through three rounds, SRAM data outputs on 224 um of
-# detour among them (run 007). Such a driver gets an sg13g2_buf_8 beside
+# driver that only the extracted wire puts over a limit: six pins stayed
+# over their capacitance limit through three rounds, SRAM data outputs on
+# 224 um of detour among them (run 007), and five SRAM data inputs over
+# their slew limit, each the far end of an sg13g2_buf_2 that feeds two
+# inputs 430 um apart (run 012). Such a driver gets an sg13g2_buf_8 beside
 # its pin, which takes over all its loads.
-proc capacitance_violators {} {
+proc check_violators {check} {
     utl::redirectStringBegin
-    report_check_types -max_capacitance -violators
+    report_check_types $check -violators
     set text [utl::redirectStringEnd]
     set pins {}
     foreach line [split $text \n] {
@@ -218,12 +220,42 @@ proc capacitance_violators {} {
     }
     return $pins
 }
-set cap_buffers 0
-foreach name [capacitance_violators] {
-    set pin [get_pins $name]
-    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
-        utl::error FLW 116 "capacitance violator $name is not one output pin"
+# The driving output pin of the net on a violating pin, or nothing where
+# a port drives it (the port's budget holds its driver).
+proc net_driver {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        if {[llength [get_ports -quiet $name]] == 1} {
+            return {}
+        }
+        utl::error FLW 116 "violator $name is neither one pin nor one port"
     }
+    if {[get_property $pin direction] eq "output"} {
+        return $pin
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $drivers] == 1} {
+        return $drivers
+    }
+    if {[llength $drivers] == 0 && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} {
+        return {}
+    }
+    utl::error FLW 124 "net of violator $name has [llength $drivers] driving pins"
+}
+set over_limit [dict create]
+foreach check {-max_capacitance -max_slew} {
+    foreach name [check_violators $check] {
+        set driver [net_driver $name]
+        if {$driver eq ""} {
+            utl::warn FLW 125 "$name is over its [string range $check 5 end] limit on a net that a port drives"
+            continue
+        }
+        dict lappend over_limit [get_full_name $driver] $check
+    }
+}
+set cap_buffers 0
+dict for {name checks} $over_limit {
+    set pin [get_pins $name]
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     if {!$found} {
@@ -233,8 +265,9 @@ foreach name [capacitance_violators] {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name cap_buffer_$cap_buffers -net_name cap_net_$cap_buffers
+    utl::info FLW 126 "$name is over its [join [lsort -unique [string map {-max_ {}} $checks]] { and }] limit: its [llength $loads] loads go to cap_buffer_$cap_buffers"
 }
-utl::info FLW 118 "$cap_buffers drivers over their capacitance limit buffered at the pin"
+utl::info FLW 118 "$cap_buffers drivers over their slew or capacitance limit buffered at the pin"
 # The nets that a round changes are routed anew and read worse once
 # extracted than their placement estimate: rounds that repaired to +0.05 ns
 # read -0.286 and -0.114 ns after routing (run 007). The margin is 0.1 ns.

@@ -124,13 +124,104 @@ proc partly_extracted_drivers {} {
 }
 set partial_drivers [partly_extracted_drivers]
 
+# repair_design judges a net by its placement estimate, so it leaves a
+# driver that only the extracted wire puts over a limit: six pins stayed
+# over their capacitance limit through three rounds, SRAM data outputs on
+# 224 um of detour among them (run 007), and five SRAM data inputs over
+# their slew limit, each the far end of an sg13g2_buf_2 that feeds two
+# inputs 430 um apart (run 012). Such a driver gets an sg13g2_buf_8 beside
+# its pin, which takes over all its loads.
+#
+# The SRAM pins' limits are where their tables end (64 fF, 0.595 ns), and
+# a round's new wires change the coupling of the nets beside them: an SRAM
+# output at 63.9 fF read 66.4 fF after the last round (run 013). On a net
+# that reaches a macro, a pin within a tenth of its limit counts as over.
+proc limit_misses {check nets} {
+    set pins {}
+    if {[llength $nets] == 0} {
+        utl::redirectStringBegin
+        report_check_types $check -violators
+        set text [utl::redirectStringEnd]
+    } else {
+        utl::redirectStringBegin
+        foreach net $nets {
+            report_check_types $check -net $net -digits 5
+        }
+        set text [utl::redirectStringEnd]
+    }
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+) \((VIOLATED|MET)\)} $line -> name limit slack]
+                && ([llength $nets] == 0 || $slack < 0.1 * $limit)} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+proc macro_nets {} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [get_nets [$net getName]]
+            }
+        }
+    }
+    return $nets
+}
+
+# The driving output pin of the net on a pin over its limit, or nothing
+# where a port drives it (the port's budget holds its driver).
+proc net_driver {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        if {[llength [get_ports -quiet $name]] == 1} {
+            return {}
+        }
+        utl::error FLW 116 "violator $name is neither one pin nor one port"
+    }
+    if {[get_property $pin direction] eq "output"} {
+        return $pin
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $drivers] == 1} {
+        return $drivers
+    }
+    if {[llength $drivers] == 0 && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} {
+        return {}
+    }
+    utl::error FLW 124 "net of violator $name has [llength $drivers] driving pins"
+}
+
+# Drivers with a pin over its slew or capacitance limit, each with the
+# checks it misses
+proc over_limit_drivers {} {
+    set over [dict create]
+    set macro_nets [macro_nets]
+    foreach check {-max_capacitance -max_slew} {
+        foreach name [lsort -unique [concat [limit_misses $check {}] [limit_misses $check $macro_nets]]] {
+            set driver [net_driver $name]
+            if {$driver eq ""} {
+                utl::warn FLW 125 "$name is over its [string range $check 5 end] limit on a net that a port drives"
+                continue
+            }
+            dict lappend over [get_full_name $driver] $check
+        }
+    }
+    return $over
+}
+
 # A round that finds nothing to repair writes its input unchanged.
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set antennas    [check_antennas -report_file $reports/${out_stage}_antennas_before.txt]
 set slow_sinks  [dict size [slow_clock_sinks $clock_slew_target]]
-set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 114 [format "before the round: setup %.3f ns, hold %.3f ns, %d antenna nets, %d slow clock drivers, %d slew and capacitance misses, %d nets extracted in part" \
+set electrical  [dict size [over_limit_drivers]]
+utl::info FLW 114 [format "before the round: setup %.3f ns, hold %.3f ns, %d antenna nets, %d slow clock drivers, %d drivers over a slew or capacitance limit, %d nets extracted in part" \
     $worst_setup $worst_hold $antennas $slow_sinks $electrical [llength $partial_drivers]]
 if {$worst_setup >= 0 && $worst_hold >= 0 && $antennas == 0 && $slow_sinks == 0 && $electrical == 0
         && [llength $partial_drivers] == 0} {
@@ -201,58 +292,7 @@ foreach name $partial_drivers {
 # router's pin positions (signal 11 from UnbufferMove, run 006).
 repair_design -slew_margin 10 -cap_margin 10
 
-# repair_design judges a net by its placement estimate, so it leaves a
-# driver that only the extracted wire puts over a limit: six pins stayed
-# over their capacitance limit through three rounds, SRAM data outputs on
-# 224 um of detour among them (run 007), and five SRAM data inputs over
-# their slew limit, each the far end of an sg13g2_buf_2 that feeds two
-# inputs 430 um apart (run 012). Such a driver gets an sg13g2_buf_8 beside
-# its pin, which takes over all its loads.
-proc check_violators {check} {
-    utl::redirectStringBegin
-    report_check_types $check -violators
-    set text [utl::redirectStringEnd]
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
-            lappend pins $name
-        }
-    }
-    return $pins
-}
-# The driving output pin of the net on a violating pin, or nothing where
-# a port drives it (the port's budget holds its driver).
-proc net_driver {name} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-        if {[llength [get_ports -quiet $name]] == 1} {
-            return {}
-        }
-        utl::error FLW 116 "violator $name is neither one pin nor one port"
-    }
-    if {[get_property $pin direction] eq "output"} {
-        return $pin
-    }
-    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {[llength $drivers] == 1} {
-        return $drivers
-    }
-    if {[llength $drivers] == 0 && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} {
-        return {}
-    }
-    utl::error FLW 124 "net of violator $name has [llength $drivers] driving pins"
-}
-set over_limit [dict create]
-foreach check {-max_capacitance -max_slew} {
-    foreach name [check_violators $check] {
-        set driver [net_driver $name]
-        if {$driver eq ""} {
-            utl::warn FLW 125 "$name is over its [string range $check 5 end] limit on a net that a port drives"
-            continue
-        }
-        dict lappend over_limit [get_full_name $driver] $check
-    }
-}
+set over_limit [over_limit_drivers]
 set cap_buffers 0
 dict for {name checks} $over_limit {
     set pin [get_pins $name]

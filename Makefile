@@ -320,24 +320,35 @@ ci-place: global-place
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The project's own checks run beside the signoff command. Each is a make
+# Both revisions are built and signed off in one run: the base's sign-off
+# runs while the ECO is built on its database, and the ECO's follows. The
+# project's own checks and the hand-off views come last. Each is a make
 # target of its own, and one that is missing fails the run.
-SIGNOFF_CHECKS := check-scan check-four-state check-clock
-SIGNOFF_OUT    := build/signoff/slc
+SIGNOFF_CHECKS     := check-scan check-four-state check-clock checks-eco
+SIGNOFF_OUT        := build/signoff/slc
+ECO_SIGNOFF_OUT    := build/signoff/slc_eco
 # --record renews runs/signoff.csv, whose figures the record check holds later runs to
-SIGNOFF_ARGS   ?=
+SIGNOFF_ARGS       ?=
 
-# The command's verdict is kept in a file, so that the own checks still run
+# The verdicts are kept in files, so that the checks and views still run
 # after a failed sign-off and the target fails at the end.
 .PHONY: signoff
-signoff: gds
+signoff: gds pin-order-slc
 	@mkdir -p $(LOGS)
-	@start=$$(date +%s); status=0; \
-	signoff run signoff/slc.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	@start=$$(date +%s); \
+	{ signoff run signoff/slc.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; \
+	  echo $$? > $(LOGS)/signoff_status.txt; } & \
+	status=0; $(MAKE) --no-print-directory eco pin-order-slc_eco || status=1; \
+	wait; cat $(LOGS)/signoff.log; \
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt; \
-	echo $$status > $(LOGS)/signoff_status.txt
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
-	@exit $$(cat $(LOGS)/signoff_status.txt)
+	if [ $$status -eq 0 ]; then \
+	    start=$$(date +%s); \
+	    signoff run signoff/slc_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	    echo "signoff_eco $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt; \
+	fi; \
+	echo $$status > $(LOGS)/signoff_eco_status.txt
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) views
+	@exit $$(( $$(cat $(LOGS)/signoff_status.txt) + $$(cat $(LOGS)/signoff_eco_status.txt) ))
 
 .PHONY: clean-flow FORCE
 clean-flow:
@@ -346,15 +357,22 @@ clean-flow:
 FORCE:
 
 # ============================================================================
+# Pin-move ECO and hand-off views
+# ============================================================================
+include eco/eco.mk
+include mk/views.mk
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # The model's tests, the bench and its mutants on the RTL, the flow through
 # global placement with the floorplan check, and the early sign-off of the
-# placed database.
+# placed database. The ECO gets its design checks on the patched
+# constraints and the pin-side check of its pin move.
 CI_BUILD := build/ci
 
-.PHONY: ci ci-model ci-bench ci-early
-ci: ci-model ci-bench ci-place ci-early
+.PHONY: ci ci-model ci-bench ci-early ci-eco ci-eco-pins
+ci: ci-model ci-bench ci-place ci-early ci-eco
 
 ci-model:
 	python3 -m pytest -q model
@@ -364,6 +382,19 @@ ci-bench:
 
 ci-early: global-place
 	signoff run signoff/slc.toml --early $(FLOW_BUILD)/3_1_global_place.odb --out $(CI_BUILD)/early
+
+ci-eco: eco-sdc ci-eco-pins
+	signoff run signoff/slc_eco.toml --only lock,design --out $(CI_BUILD)/eco
+
+# The ECO's pin move on the placed database, in a separate session, then
+# the floorplan check with the ECO's pin sides
+ci-eco-pins: global-place
+	@mkdir -p $(CI_BUILD)
+	@rm -f $(CI_BUILD)/eco_pins.odb
+	$(CHECK_OPENROAD) <(echo "read_db $(FLOW_BUILD)/3_1_global_place.odb; source eco/pins.tcl; \
+	    move_small_wheel_pins [ord::get_db_block]; write_db $(CI_BUILD)/eco_pins.odb") \
+	    > $(CI_BUILD)/eco_pins.log 2>&1 || { tail -5 $(CI_BUILD)/eco_pins.log; exit 1; }
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CI_BUILD)/eco_pins.odb PIN_PLAN=eco
 
 # ============================================================================
 # Own checks
@@ -463,3 +494,30 @@ check-scan:
 	$(SCAN_BUILD)/obj/scan_flush +verilator+rand+reset+2 > $(CHECKS)/scan_flush.txt 2>&1 || true
 	@cat $(CHECKS)/scan_flush.txt
 	@grep -q '^SCAN PASS' $(CHECKS)/scan_flush.txt
+
+# ----------------------------------------------------------------------------
+# Pin-move ECO
+# ----------------------------------------------------------------------------
+# The checks above on the ECO's final database, reported under $(CHECKS)/eco.
+# The clock tree is compared with the base's report, which check-clock
+# renews first. The scan chains are frozen, so the base's chain list holds.
+ECO_CHECKS := $(CHECKS)/eco
+
+.PHONY: checks-eco check-clock-eco check-scan-eco check-floorplan-eco
+checks-eco: check-clock-eco check-scan-eco check-floorplan-eco
+
+check-clock-eco: check-clock
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock CHECKS=$(ECO_CHECKS) CLOCK_DB=$(ECO_BUILD)/6_final.odb || status=1; \
+	python3 scripts/clock_tree_difference.py --base $(CHECKS)/clock_tree.txt --eco $(ECO_CHECKS)/clock_tree.txt \
+	    --output $(ECO_CHECKS)/clock_tree_difference.txt || status=1; \
+	exit $$status
+
+check-scan-eco:
+	$(MAKE) --no-print-directory check-scan CHECKS=$(ECO_CHECKS) SCAN_DB=$(ECO_BUILD)/6_final.odb \
+	    SCAN_CHAINS=$(FLOW_BUILD)/reports/scan_chains.txt
+
+# -o keeps the databases that check-floorplan lists from being rebuilt.
+check-floorplan-eco:
+	$(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb -o $(FLOW_BUILD)/2_1_floorplan.odb check-floorplan \
+	    CHECK_DB=$(ECO_BUILD)/6_final.odb PIN_PLAN=eco

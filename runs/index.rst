@@ -113,3 +113,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0 (router's checker and the kit's deck)
      - not measured
+   * - 013-sram-limits
+     - GDS, whole sign-off run: SIGNOFF FAIL (one SRAM output load)
+     - +0.043 (sign-off, slow)
+     - 0
+     - +0.052 (sign-off, fast)
+     - 0 at global route
+     - 0 (router's checker and the kit's deck)
+     - not measured

@@ -19,6 +19,16 @@ foreach name {FLOORPLAN_DB CHECK_DB UTILIZATION} {
         exit 1
     }
 }
+# The small-wheel pins sit on the notch's north-facing edge in the base and
+# on its east-facing edge after the ECO.
+set pin_plan base
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+    set pin_plan $::env(PIN_PLAN)
+}
+if {$pin_plan ni {base eco}} {
+    puts "FAIL  PIN_PLAN is $pin_plan, not base or eco"
+    exit 1
+}
 foreach file [list $::env(FLOORPLAN_DB) $::env(CHECK_DB)] {
     if {![file exists $file]} {
         puts "FAIL  $file is missing"
@@ -42,6 +52,18 @@ proc polygon_points {polygon} {
         }
     }
     return $points
+}
+
+# Shapes of a pin, layer and box in um, in a fixed order
+proc pin_shapes {bterm} {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] \
+                [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    return [lsort $shapes]
 }
 
 # ----------------------------------------------------------------------------
@@ -92,6 +114,12 @@ if {[llength $die_points] != 6 || $notch_x == 0.0} {
     fail [format "L outline off target: width/height %.2f, notch %.0f%% of the box" $ratio [expr {100 * $share}]]
 } else {
     pass [format "L outline, width/height %.2f, notch %.0f%% of the box" $ratio [expr {100 * $share}]]
+}
+
+# Pin positions as the floorplan placed them
+set floorplan_pins [dict create]
+foreach bterm [$block getBTerms] {
+    dict set floorplan_pins [$bterm getName] [pin_shapes $bterm]
 }
 odb::dbDatabase_destroy $floorplan
 
@@ -218,6 +246,10 @@ proc pin_side {bterm} {
     return north
 }
 
+# Metal2 crosses the horizontal edges and Metal3 the vertical ones.
+set side_layers {west Metal3 south Metal2 notch_north Metal2 notch_east Metal3}
+set small_wheel_side [dict get {base notch_north eco notch_east} $pin_plan]
+
 set misplaced [dict create]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -226,7 +258,7 @@ foreach bterm [$block getBTerms] {
     }
     switch -glob -- $name {
         bw_*    { set side west }
-        sw_*    { set side notch_north }
+        sw_*    { set side $small_wheel_side }
         default { set side south }
     }
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
@@ -236,20 +268,73 @@ foreach bterm [$block getBTerms] {
     if {[pin_side $bterm] ne $side} {
         dict lappend misplaced "on the [pin_side $bterm] edge, planned $side" $name
     }
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [[$box getTechLayer] getName]
-            if {$layer ni {Metal2 Metal3}} {
-                dict lappend misplaced "on $layer" $name
-            }
+    set layer [dict get $side_layers $side]
+    foreach shape [pin_shapes $bterm] {
+        if {[lindex $shape 0] ne $layer} {
+            dict lappend misplaced "on [lindex $shape 0], planned $layer for the $side edge" $name
+            break
         }
+    }
+    if {$pin_plan eq "eco" && [string match sw_* $name]} {
+        continue
+    }
+    if {![dict exists $floorplan_pins $name]} {
+        dict lappend misplaced "missing from the floorplan" $name
+    } elseif {[pin_shapes $bterm] ne [dict get $floorplan_pins $name]} {
+        dict lappend misplaced "moved from where the floorplan placed them" $name
     }
 }
 dict for {problem names} $misplaced {
     fail "[llength $names] pins $problem, such as [lindex $names 0]"
 }
 if {[dict size $misplaced] == 0} {
-    pass "pin sides and layers as planned"
+    pass "pin sides, layers and positions as planned, small-wheel pins on the $small_wheel_side edge"
+}
+
+# Small-wheel pins run away from the concave corner in bus order, frame
+# first, then strobe and crossing number. Pins off the planned edge are
+# counted above and left out here.
+set small_wheel_names {}
+for {set bit 0} {$bit <= 335} {incr bit} {
+    lappend small_wheel_names "sw_frame\[$bit\]"
+}
+lappend small_wheel_names sw_strobe
+for {set bit 0} {$bit <= 11} {incr bit} {
+    lappend small_wheel_names "sw_bcid\[$bit\]"
+}
+set missing {}
+set disordered {}
+set ordered 0
+set previous -1.0
+foreach name $small_wheel_names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        lappend missing $name
+        continue
+    }
+    if {[pin_side $bterm] ne $small_wheel_side} {
+        continue
+    }
+    incr ordered
+    set box [$bterm getBBox]
+    if {$small_wheel_side eq "notch_north"} {
+        set distance [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0 - $corner_x}]
+    } else {
+        set distance [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0 - $corner_y}]
+    }
+    if {$distance <= $previous} {
+        lappend disordered $name
+    }
+    set previous $distance
+}
+if {[llength $missing] > 0} {
+    fail "[llength $missing] small-wheel pins missing or unplaced, such as [lindex $missing 0]"
+}
+if {[llength $disordered] > 0} {
+    fail "[llength $disordered] small-wheel pins out of bus order from the corner, such as [lindex $disordered 0]"
+}
+if {$ordered == [llength $small_wheel_names] && [llength $disordered] == 0} {
+    pass "$ordered small-wheel pins in bus order from the concave corner"
 }
 
 # Each sector's candidates enter at the mouth of its channel, between the

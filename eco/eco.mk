@@ -1,0 +1,80 @@
+# ============================================================================
+# eco.mk : pin-move ECO on the base's routed database
+# ============================================================================
+# Included by the Makefile. The ECO starts from a copy of the base's final
+# database and builds the revision slc_eco in a folder of its own.
+
+ECO_BUILD  := build/eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS   := $(ECO_BUILD)/logs
+ECO_SDC    := $(ECO_BUILD)/constraints/slc_func.sdc
+ECO_COMMON := eco/pins.tcl eco/scope.tcl flow/views.tcl flow/extract.tcl $(COMMON) flow/slc_flow.sdc $(ECO_SDC)
+
+# Runs an ECO stage script with the ECO's folder and constraints.
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
+	@echo "== eco $(1)"
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) $(OPENROAD) eco/$(2).tcl > $(ECO_LOGS)/$(1).log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/runtime.txt
+endef
+
+.PHONY: eco eco-sdc
+eco: $(ECO_BUILD)/6_final.gds
+eco-sdc: $(ECO_SDC)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The base's functional SDC with the ECO's port budgets, patched in a copy
+$(ECO_SDC): constraints/slc_func.sdc eco/slc_func.sdc.patch
+	@mkdir -p $(dir $@)
+	cp constraints/slc_func.sdc $@
+	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/slc_func.sdc.patch || { rm -f $@; exit 1; }
+	cp $@ $(ECO_BUILD)/1_synth.sdc
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(ECO_BUILD)/0_base.odb: $(FLOW_BUILD)/6_final.odb $(ECO_SDC)
+	cp $(FLOW_BUILD)/6_final.odb $@
+	cp $(ECO_SDC) $(ECO_BUILD)/0_base.sdc
+
+$(ECO_STAMPS)/1_move: $(ECO_BUILD)/0_base.odb FORCE
+	@$(STAMP) $@ $< eco/move.tcl $(ECO_COMMON) -- GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(ECO_BUILD)/1_move.odb: $(ECO_STAMPS)/1_move
+	$(call run_eco_stage,1_move,move)
+
+# Two repair rounds, each on the last one's extracted wires. A round with
+# nothing to repair passes its input on.
+$(ECO_STAMPS)/2_repair: $(ECO_BUILD)/1_move.odb FORCE
+	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(ECO_BUILD)/2_repair.odb: export ECO_IN  := 1_move
+$(ECO_BUILD)/2_repair.odb: export ECO_OUT := 2_repair
+$(ECO_BUILD)/2_repair.odb: $(ECO_STAMPS)/2_repair
+	$(call run_eco_stage,2_repair,repair)
+
+$(ECO_STAMPS)/3_repair: $(ECO_BUILD)/2_repair.odb FORCE
+	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(ECO_BUILD)/3_repair.odb: export ECO_IN  := 2_repair
+$(ECO_BUILD)/3_repair.odb: export ECO_OUT := 3_repair
+$(ECO_BUILD)/3_repair.odb: $(ECO_STAMPS)/3_repair
+	$(call run_eco_stage,3_repair,repair)
+
+$(ECO_STAMPS)/6_final: $(ECO_BUILD)/3_repair.odb FORCE
+	@$(STAMP) $@ $< eco/final.tcl $(ECO_COMMON)
+
+$(ECO_BUILD)/6_final.odb: export ECO_IN := 3_repair
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/6_final
+	$(call run_eco_stage,6_final,final)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def2gds.py
+	@echo "== eco 6_final.gds"
+	klayout -zz -r flow/def2gds.py -rd def=$(ECO_BUILD)/6_final.def -rd gds=$@ -rd top=$(TOP) \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(IMAGE_LEFS)" -rd cells="$(GDS_FILES)" > $(ECO_LOGS)/6_gds.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/6_gds.log; rm -f $@; exit 1; }

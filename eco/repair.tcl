@@ -1,0 +1,117 @@
+# ============================================================================
+# repair.tcl : one ECO repair round on the extracted wires
+# ============================================================================
+source [file dirname [info script]]/../flow/common.tcl
+source [file dirname [info script]]/../flow/views.tcl
+source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/scope.tcl
+
+set in_stage  $::env(ECO_IN)
+set out_stage $::env(ECO_OUT)
+set ::clock_tree_built 1
+load_routed_stage $in_stage.odb $flow_sdc
+set_eco_routing_capacity
+# New nets get the placement estimate; the extraction replaces it on every
+# net that it covers.
+estimate_parasitics -placement
+read_extracted $in_stage
+report_stage ${out_stage}_before {slow typ fast}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+lassign [small_wheel_trees $block] tree_nets tree_insts
+set in_tree [dict create]
+foreach net $tree_nets {
+    dict set in_tree [$net getName] 1
+}
+
+# ----------------------------------------------------------------------------
+# Misses
+# ----------------------------------------------------------------------------
+# Slew and capacitance misses count by the driver of their net. Only those
+# inside the small-wheel trees are the ECO's; any other stops the round.
+proc violating_drivers {check} {
+    utl::redirectStringBegin
+    report_check_types $check -violators
+    set text [utl::redirectStringEnd]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -of_objects [get_pins $name]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            utl::error FLW 230 "$name is over its limit on a net without one driving pin"
+        }
+        lappend drivers [get_full_name $driver]
+    }
+    return [lsort -unique $drivers]
+}
+
+set drivers [lsort -unique [concat [violating_drivers -max_slew] [violating_drivers -max_capacitance]]]
+foreach name $drivers {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if {![dict exists $in_tree [$net getName]]} {
+        utl::error FLW 231 "$name drives [$net getName] over a limit outside the small-wheel trees"
+    }
+}
+set worst_setup [sta::worst_slack -max]
+set worst_hold  [sta::worst_slack -min]
+set antennas    [check_antennas -report_file $reports/eco_${out_stage}_antennas_before.txt]
+utl::info FLW 232 [format "before the round: setup %.3f ns, hold %.3f ns, %d drivers over a slew or capacitance limit, %d antenna nets" \
+    $worst_setup $worst_hold [llength $drivers] $antennas]
+if {$worst_setup >= 0 && $worst_hold >= 0 && [llength $drivers] == 0 && $antennas == 0} {
+    utl::info FLW 233 "nothing to repair: $out_stage is $in_stage"
+    save_stage $out_stage
+    file copy -force $::build/$in_stage.spef $::build/$out_stage.spef
+    report_stage $out_stage {slow typ fast}
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair inside the trees
+# ----------------------------------------------------------------------------
+set before [cell_snapshot $block]
+global_route -start_incremental
+freeze_outside $block $tree_nets $tree_insts
+
+# repair_design judges a net by its placement estimate, so a driver that
+# only the extracted wire puts over a limit gets an sg13g2_buf_8 beside its
+# pin, which takes over all its loads.
+set drive_buffers 0
+foreach name $drivers {
+    set pin [get_pins $name]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr drive_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_drive_buffer_${out_stage}_$drive_buffers -net_name eco_drive_net_${out_stage}_$drive_buffers
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -skip_buffer_removal
+thaw $block
+legalize_changed $block $before
+
+# ----------------------------------------------------------------------------
+# Routing and antennas
+# ----------------------------------------------------------------------------
+route_changed $block $before $out_stage
+
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $reports/eco_${out_stage}_antennas_$round.txt]
+    utl::info FLW 235 "antenna round $round: $violations nets over the ratio"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    check_placement
+    global_connect
+    detailed_route -output_drc $reports/eco_${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+save_stage $out_stage
+read_extracted $out_stage
+report_stage $out_stage {slow typ fast}

@@ -1,0 +1,134 @@
+# ============================================================================
+# scope.tcl : what an ECO round may touch, and what it changed
+# ============================================================================
+
+# Name, place and master of every cell
+proc cell_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+
+# Cells added, moved or resized since the snapshot
+proc changed_cells {block before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+                || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Legalizes the given cells with every other cell locked in place.
+proc legalize_unlocked {block movable} {
+    set free [dict create]
+    foreach inst $movable {
+        dict set free [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+proc legalize_changed {block before} {
+    legalize_unlocked $block [changed_cells $block $before]
+}
+
+# Repair may size, buffer and move only inside the small-wheel trees.
+proc freeze_outside {block nets insts} {
+    set open [dict create]
+    foreach net $nets {
+        dict set open [$net getName] 1
+    }
+    foreach name $insts {
+        dict set open $name 1
+    }
+    set frozen 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $open [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr frozen
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $open [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    utl::info FLW 220 "[llength $insts] cells and [llength $nets] nets open to repair, $frozen cells frozen"
+}
+
+proc thaw {block} {
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+}
+
+# Drops the wires of every net on a changed cell or a small-wheel pin, so
+# that the incremental routers route them again.
+proc unroute_changed {block before} {
+    set changed [changed_cells $block $before]
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach name [small_wheel_pin_order] {
+        set net [[$block findBTerm $name] getNet]
+        dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [list [llength $changed] [dict size $nets]]
+}
+
+# The corridor between the west column's halo and the notch is the west
+# half's only north-south passage, and every small-wheel net crosses it
+# below the notch. There the base's wires take 714 of the 1,258 Metal2 and
+# Metal4 tracks (253 and 461), while the base's adjustments leave 880 to
+# global routing: the moved nets overflowed it by 1,693 and were sent
+# through the notch. A region adjustment only lowers capacity further, so
+# the ECO's rounds route with less left free on Metal2 and none on Metal4,
+# which leaves 418 tracks for the 349 nets. At 0.25 on Metal2 and 0.5 on
+# Metal3 the moved nets still overflowed by 253.
+proc set_eco_routing_capacity {} {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment {0.20 0.40 0.0 0.10} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
+    utl::info FLW 222 "ECO global routing adjustments: Metal2 0.20, Metal3 0.40, Metal4 0.0, Metal5 0.10"
+}
+
+# Routes again every net that the round changed. Global routing was
+# started incrementally before the round's edits.
+proc route_changed {block before stage} {
+    lassign [unroute_changed $block $before] changed rerouted
+    utl::info FLW 212 "$changed cells added, moved or resized; $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $::reports/eco_${stage}_congestion.rpt
+    detailed_route -output_drc $::reports/eco_${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+}

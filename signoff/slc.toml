@@ -10,6 +10,11 @@ synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
+# Pin order of the hand-off, generated from the database by scripts/pin_order.tcl
+[[rebuilt]]
+committed = "handoff/slc_pin_order.txt"
+built     = "build/views/slc/slc_pin_order.txt"
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

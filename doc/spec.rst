@@ -137,12 +137,12 @@ small-wheel strobe, within the trigger budget of 9 cycles.
 The clocks are listed below with their periods by mode and their uncertainty
 for setup and hold.
 
-========  =======  ==============  =========  ==========  =========
-Clock     Port     func period     shift      Setup unc.  Hold unc.
-========  =======  ==============  =========  ==========  =========
-core_clk  core_clk 8.3167 ns       40 ns      250 ps      50 ps
-hclk      hclk     20 ns           40 ns      600 ps      50 ps
-========  =======  ==============  =========  ==========  =========
+========  ========  ==============  =========  ==========  =========
+Clock     Port      func period     shift      Setup unc.  Hold unc.
+========  ========  ==============  =========  ==========  =========
+core_clk  core_clk  8.3167 ns       40 ns      250 ps      50 ps
+hclk      hclk      20 ns           40 ns      600 ps      50 ps
+========  ========  ==============  =========  ==========  =========
 
 ``core_clk`` and ``hclk`` are asynchronous. Every signal between them crosses
 in one of the following ways:
@@ -206,6 +206,284 @@ S = 11 is nearest the estimate (1,109 cells above it, against 1,209 below it
 at S = 10), so ``MATCH_SEGMENTS`` is 11 and the overlap is 6 segments. The
 placed count is higher, because every flop without a reset gets a tie cell on
 its reset pin and repair adds buffers (section 6).
+
+6 Floorplan, power grid and clock trees
+=======================================
+
+Coordinates are in um from the south-west corner of the die.
+
+6.1 Outline
+-----------
+
+The core is sized from the synthesized netlist, after the synthesis buffers
+are removed and the tie cells added, at the starting utilization of 46%. The
+L keeps three quarters of a box that is 1.2 times as wide as tall, so its area
+is 0.9 H\ :sup:`2` for a box height H. The notch is the north-east quarter of
+the box. The derivation with the figures of run 014 is given below.
+
+=======================  ==========================================  ===============
+Quantity                 Derivation                                  Value
+=======================  ==========================================  ===============
+Standard-cell area       Synthesized netlist                         426,261 um2
+Macro area               Eight SRAMs                                 919,289 um2
+L core area, target      (cells + macros) / 0.46                     2,925,108 um2
+Box height H             sqrt(target / 0.9) = 1802.81, rounded up    1803.06 um
+                         to 477 rows of 3.78
+Box width                1.2 H = 2163.67, rounded up to 4,508        2163.84 um
+                         sites of 0.48
+Notch                    Half the width and half the height,         1081.92 x
+                         rounded up to sites and rows                903.42 um
+L core area              Box less notch                              2,924,105 um2
+Utilization              (cells + macros) / L core area              46.02%
+Die                      Core with margins of 4.80 (x) and 3.78 (y)  2173.44 x
+                                                                     1810.62 um
+=======================  ==========================================  ===============
+
+The margins are whole tracks, so that tracks and rows share one grid. The
+notch's concave corner is at (1091.52, 907.20) on the die and (1086.72,
+903.42) on the core. The die's bounding box is 3,935,274 um2 (run 014,
+sign-off), which is the figure held against the outline goal of 3,940,000
+um2. After routing the block holds 46,642 standard cells of 608,481 um2,
+and cells and macros fill 52.2% of the L core (run 014).
+
+6.2 Macros, channels and corridor
+---------------------------------
+
+The four window maps are stacked on the west edge from the south edge up,
+and the four pT tables sit in the east part below the notch. Each macro is
+placed so that its pin edge faces a channel, where the capture flops of its
+DOUT pins are placed (section 3). Every macro has a halo of 40 um on each
+side, from which the rows are cut. The macros are listed below. Each sits in its
+wrapper as ``u_sram`` (``u_win_b1.u_sram`` for example).
+
+==========  =====================  ==================  ======  ==================
+Wrapper     Master                 Lower left          Orient  Pin edge faces
+==========  =====================  ==================  ======  ==================
+u_win_b1    512x64 (784.48 wide)   (4.80, 3.78)        MX      North, channel B
+u_win_b0    512x64                 (4.80, 693.97)      R0      South, channel B
+u_win_a1    512x64                 (4.80, 925.31)      MX      North, channel A
+u_win_a0    512x64                 (4.80, 1615.50)     R0      South, channel A
+u_pt_b0     512x32 (416.64 wide)   (1335.36, 360.74)   MX      North, pT channel
+u_pt_b1     512x32                 (1752.00, 360.74)   MX      North, pT channel
+u_pt_a0     512x32                 (1335.36, 712.08)   R0      South, pT channel
+u_pt_a1     512x32                 (1752.00, 712.08)   R0      South, pT channel
+==========  =====================  ==================  ======  ==================
+
+Every macro is 191.34 um high. The window channels take what the column
+leaves of the core height, with a gap of 40 um between u_win_b0 and u_win_a1,
+so each is (1803.06 - 4 x 191.34 - 40) / 2 = 498.85 um high. The upper pT
+pair is flush with the east edge and the notch, and the lower pair sits
+160 um below it. The open areas of the core are given below.
+
+=====================  ===================================  =====================
+Area                   Place                                Size
+=====================  ===================================  =====================
+Channel B              Between u_win_b1 and u_win_b0        498.85 um high
+Channel A              Between u_win_a1 and u_win_a0        498.85 um high
+pT channel             Between the two pT pairs             160.00 um high
+Corridor               x 829.28 to 1086.72, full height     257.44 um wide
+Small-wheel corner     x 1086.72 to 1295.36, below notch    208.64 um wide
+=====================  ===================================  =====================
+
+The corridor runs from the west column's halo to the notch's corner. It
+carries the north-south wiring between the channels and the east part, so
+cells may fill at most 30% of it. The small-wheel corner, between the
+corridor and the halo of u_pt_a0, is left free for the small-wheel port
+registers.
+
+6.3 Pins
+--------
+
+Signal pins are 0.2 x 1.0 um on Metal2 and 1.0 x 0.2 um on Metal3, spread
+evenly on the track grid in the order given. Each big-wheel group sits at the
+mouth of its sector's channel with candidate 0 of the sector at the north
+end. The stretch of the south edge under the west column is left free,
+because the lowest SRAM blocks the routing layers there. The pin sides of
+both revisions are given below (base figures from run 014).
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 26 26 22 26
+
+   * - Pins, in order
+     - Base
+     - ECO
+     - Pitch
+   * - bw_frame[0] to [71]
+     - West, Metal3, y 1172.2 to 1559.9, north to south
+     - As the base
+     - 5.46 um
+   * - bw_frame[72] to [143], bw_strobe, bw_bcid[0] to [11]
+     - West, Metal3, y 250.3 to 638.4, north to south
+     - As the base
+     - 4.62 um
+   * - test_mode, scan_en, scan_in, scan_out, core_clk, core_rst_n,
+       cand_strobe, cand_error, cand_bcid, cand_frame, hclk, hresetn,
+       ahb_sel, ahb_write, ahb_ready, ahb_readyout, ahb_resp, ahb_trans,
+       ahb_size, ahb_addr, ahb_wdata, ahb_rdata
+     - South, Metal2, x 862.1 to 2116.3, west to east
+     - As the base
+     - 6.24 um
+   * - sw_frame[0] to [335], sw_strobe, sw_bcid[0] to [11]
+     - Notch's north-facing edge (y 907.20), Metal2, x 1108.3 to 1275.4,
+       west to east from the concave corner
+     - Notch's east-facing edge (x 1091.52), Metal3, y 909.30 to 1201.62,
+       south to north from the concave corner
+     - 0.48 um in the base, 0.84 um in the ECO
+
+Buses run from bit 0 upwards within each group. In both revisions
+``sw_frame[0]`` is the pin next to the concave corner and the order is the
+same. Only the small-wheel pins differ between the revisions. The ECO's
+small-wheel pins are those that the ECO script places. They are a plan and
+not a signed-off result, because the ECO revision has not been routed clean
+(runs/015-eco-routing.rst).
+
+6.4 Power grid
+--------------
+
+The grid is one voltage domain with the nets VDD and VSS. The TopMetal1
+straps drop to the Metal1 rails through via stacks. The SRAM supplies run
+north-south on Metal4 inside each macro and are met by Metal5 straps over the
+macro only, which connect up to TopMetal1, so that Metal5 stays free for
+signals in the channels. The straps are given below.
+
+==========  =========  ==========  ===========  =======================================
+Layer       Width      Pitch       Direction    Extent
+==========  =========  ==========  ===========  =======================================
+Metal1      0.44 um    3.78 um     East-west    Every row (rails)
+Metal5      2.00 um    20.0 um     East-west    Over each SRAM only, offset 4.0 um
+TopMetal1   2.20 um    100.8 um    North-south  Full height west of the notch's corner,
+                                                south edge to the notch east of it
+==========  =========  ==========  ===========  =======================================
+
+The TopMetal1 pitch is per net. VDD straps are centred at x = 30.0 + 100.8 k
+(22 straps) and VSS straps 50.4 um east of them (21 straps). The wide pitch
+keeps the via stacks to two per 100 um of row, which leaves most Metal2 to
+Metal5 tracks to the signals. The TopMetal1 straps are the block's supply
+pins, and TopMetal2 is left to the top level.
+
+Sign-off solves the static drop at the typical corner (1.2 V) with the power
+of the workload run (64.2 mW in run 014) and an ideal supply at the TopMetal1
+pins. The worst drop of each rail of the base is given below against the
+limit of 3%.
+
+======  ==========================  ====================  ==============
+Rail    Base, run 014               Worst point           Limit
+======  ==========================  ====================  ==============
+VDD     15.8 mV (1.31%)             (74.8, 1157.1)        36 mV (3%)
+VSS     18.0 mV (1.50%)             (19.4, 653.6)         36 mV (3%)
+======  ==========================  ====================  ==============
+
+Both worst points lie at the west edge, at the mouths of channels A (VDD)
+and B (VSS). The drop of the ECO revision is not measured, because that
+revision is not routed (runs/015-eco-routing.rst).
+
+6.5 Clock trees
+---------------
+
+Each clock has one tree, built from its pin on the south edge (``core_clk``
+at x 974.4, ``hclk`` at x 1548.5). The ``core_clk`` tree reaches 2,706 flops
+and the 8 SRAM clock pins, and the ``hclk`` tree reaches 137 flops. Every
+pipeline register group of ``core_clk`` is loaded through a clock gate
+(``slc_icg``, an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``), as
+listed below. ``hclk`` has no clock gates.
+
+====================  =====  ===========================================
+Unit                  Gates  Register groups
+====================  =====  ===========================================
+u_align               4      bw_q, sw_q, seg_q with the alignment result,
+                             cand_q
+u_window_a            4      Slot a and slot b capture of each copy
+u_window_b            4      Slot a and slot b capture of each copy
+u_ptlut               9      Slot a and slot b capture of each table,
+                             code_q
+u_match_a             2      pair_q, best_q
+u_match_b             2      pair_q, best_q
+u_rank                2      key_q, output frame
+Total                 27
+====================  =====  ===========================================
+
+The tree builder clusters leaf sinks by at most 8 (the Liberty fanout limit)
+within 100 um, puts a buffer every 300 um, and clusters the clock gates and
+SRAM clock pins by at most 4 within 250 um. It does not see the macros and
+balances gated against free branches coarsely, so the clock-tree stage then
+trims the tree in the following steps:
+
+1. A clock net with sinks on both sides of a macro stack is led round the
+   stack through two ``sg13g2_buf_16`` beside it. The second of them, the
+   far buffer, drives the sinks beyond the stack.
+2. Where such a far buffer drives a single leaf buffer of at most 8 sinks,
+   it drives those sinks itself and the leaf buffer is removed.
+3. A far buffer whose sinks all lie along its channel, more than 300 um
+   away, moves half way towards them.
+4. A clock net with more than 8 loads is cut by location into groups of at
+   most 8, each driven by an ``sg13g2_buf_8`` at its centre.
+5. A ``core_clk`` sink more than 0.05 ns later than the domain's 99th
+   percentile moves to the nearest buffer of the same clock root within
+   400 um that has room under the fanout limit and arrives inside the bulk.
+6. Every ``core_clk`` sink more than 0.3 ns ahead of the latest is delayed
+   through an ``sg13g2_buf_4``, one for each group of sinks within 100 um,
+   in up to four passes.
+
+Steps 5 and 6 read clock wires at 0.6 ohm/um and 0.162 fF/um, which fits the
+extracted slow corner of run 007. The platform's clock wire reads long clock nets two to
+three times slower than their extraction, which would leave far sinks
+untrimmed. The routed repair later puts an ``sg13g2_buf_8`` amid the sinks of
+any driver that leaves a clock pin over 150 ps of slew at the typical
+corner. The steps acted in run 014 as below.
+
+================  =========================================================
+Step              Run 014
+================  =========================================================
+1                 15 clock nets led round the stacks
+2                 1 leaf buffer removed
+3                 8 far buffers moved
+4                 3 nets split
+5                 12 sinks moved, 6 sinks without a buffer in reach
+6                 2,293, 1,460 and 568 sinks delayed, then none
+================  =========================================================
+
+The clock-tree cells of the final database of run 014 are listed below. The
+ECO scripts leave every one of them in place.
+
+======================================  ==================  ======
+Cells                                   Cell                Count
+======================================  ==================  ======
+Clock gates                             sg13g2_slgcp_1      27
+Tree buffers                            sg13g2_buf_16       781
+Long-wire buffer of the builder         sg13g2_buf_16       1
+Delay buffers of the builder            sg13g2_buf_16       83
+Buffers round the stacks (step 1)       sg13g2_buf_16       30
+Fanout split (step 4)                   sg13g2_buf_8        8
+Early-sink trim (step 6)                sg13g2_buf_4        1,354
+Slew buffers of the routed repair       sg13g2_buf_8        6
+Dummy loads of the builder              inverters, buffers  146
+======================================  ==================  ======
+
+Insertion delay and skew are measured by ``make check-clock`` over every
+sink, SRAM clock pins included, on the extracted final database. It reads
+sign-off's cell libraries and wire capacitance scaling (1.12 at the slow and
+0.88 at the fast corner), without derates. The typical corner is not
+measured. The results of the base are given below against the limits of
+2.7 ns insertion delay and 0.6 ns skew.
+
+==========  ======  =====  ========================  ========
+Domain      Corner  Sinks  Earliest / latest sink    Skew
+                           (run 014)                 (run 014)
+==========  ======  =====  ========================  ========
+core_clk    slow    2,714  1.949 / 2.387             0.438
+core_clk    fast    2,714  0.848 / 1.086             0.238
+hclk        slow    137    0.544 / 0.567             0.023
+hclk        fast    137    0.227 / 0.238             0.011
+==========  ======  =====  ========================  ========
+
+Figures are in ns. In run 014 the SRAM clock pins arrive between 2.129 and
+2.229 ns at the slow corner and between 0.924 and 0.991 ns at the fast one.
+The latest ``core_clk`` sink, ``u_align.cand_select_q[10]``, is one that
+step 5 moved to a buffer on the far side of the pT macros, since that step
+checks distance and not the macros in between. The clock trees of the ECO
+revision are not measured, because that revision is not routed
+(runs/015-eco-routing.rst).
 
 7 Timing budgets
 ================

@@ -109,7 +109,8 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
     check_placement
     global_connect
-    detailed_route -output_drc $reports/eco_${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/eco_${out_stage}_drc.rpt -droute_end_iter 16 -verbose 1
+    require_clean_routing $out_stage
 }
 
 save_stage $out_stage

@@ -130,5 +130,22 @@ proc route_changed {block before stage} {
     lassign [unroute_changed $block $before] changed rerouted
     utl::info FLW 212 "$changed cells added, moved or resized; $rerouted nets to route again"
     global_route -end_incremental -congestion_report_file $::reports/eco_${stage}_congestion.rpt
-    detailed_route -output_drc $::reports/eco_${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::reports/eco_${stage}_drc.rpt -droute_end_iter 16 -verbose 1
+    require_clean_routing $stage
+}
+
+# The stage stops when the detailed router leaves violations. The base's
+# routing ends clean within seven passes; the ECO's moved nets were left
+# with 1,172 after nine (run 015), so sixteen passes bound the wait.
+proc require_clean_routing {stage} {
+    set report $::reports/eco_${stage}_drc.rpt
+    if {![file exists $report]} {
+        utl::error FLW 223 "no router report $report"
+    }
+    set file [open $report r]
+    set markers [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    if {$markers > 0} {
+        utl::error FLW 224 "$markers routing violations remain after detailed routing ($report)"
+    }
 }

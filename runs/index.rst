@@ -121,3 +121,19 @@ clock tree and routing exist.
      - 0 at global route
      - 0 (router's checker and the kit's deck)
      - not measured
+   * - 014-signoff
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +0.017 (sign-off, slow)
+     - 0
+     - +0.052 (sign-off, fast)
+     - 0 at global route
+     - 0 (router's checker and the kit's deck)
+     - not measured
+   * - 015-eco-routing
+     - ECO first stage, detailed routing of the moved nets not converged
+     - not measured
+     - not measured
+     - not measured
+     - 1,693 on a full global route of attempt 2
+     - 1,172 router markers after nine passes (attempt 3)
+     - not measured

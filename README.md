@@ -11,49 +11,55 @@ serializer 8 cycles after the big-wheel strobe. A 32-bit AHB-Lite slave on the
 
 ![Routed layout](runs/route/layout.png)
 
-The block is not signed off at present. `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit `1110126` rebuilt every stage from synthesis
-to the GDS and ended SIGNOFF FAIL on one check: five data inputs of the
-SRAM `u_win_b1` are over their slew limit at the slow corner (0.598 to
-0.640 ns against 0.595 ns). Every other check passed, timing at every
-corner in both modes among them, and so did the own checks
-(runs/012-rebuild.rst, runs/route/signoff.txt). The miss stands in
-signoff/pending. Run 007 (commit `e285f14`) had ended SIGNOFF PASS on the
-earlier flow. The routed database of commit `1110126` is the starting
-point of the pin-move ECO, which is not yet done.
+The base revision `slc` is signed off. `make gds` and `signoff run
+signoff/slc.toml --record` on a clean checkout of commit `bfcc538`, with an
+empty build folder on 8 threads, ended SIGNOFF PASS with 29 checks passed,
+and the own checks (scan shift, four-state, clock trees) passed on the same
+build (run 014, runs/014-signoff.rst, runs/route/signoff.txt). The routed
+database of commit `bfcc538` is the starting point of the pin-move ECO. No
+flow script that builds the base has changed since that commit.
+
+The pin-move ECO revision `slc_eco` is not signed off. Its scripts (eco/)
+move the small-wheel pins and pull their input cells, but the detailed
+router does not route the moved nets clean: every one of them must cross
+the corridor below the notch, whose Metal2 and Metal4 tracks the base
+already uses to 57% (run 015). Release 1.0 has not been made.
 
 ## Targets and results
 
-Figures are from the whole `make signoff SIGNOFF_ARGS=--record` run of run
-012 on a clean checkout of commit `1110126`, read from its report and
-runs/signoff.csv; the own checks are from the same run. Timing is
-sign-off's, at its three corners with its own extraction.
+Figures of the base are from run 014 (commit `bfcc538`), read from sign-off's
+report and runs/signoff.csv; the own checks are from the same build. Timing
+is sign-off's, at its three corners with its own extraction. The ECO
+revision has no routed database, so none of its figures is measured.
 
-| Target | Requirement | Result | Source |
-|---|---|---|---|
-| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.052 ns slow, +2.165 ns typical, +3.147 ns fast | sign-off |
-| Setup, shift | 40 ns | +3.676 ns slow | sign-off |
-| Hold | every corner and mode | +0.052 ns fast, +0.106 ns typical, +0.197 ns slow (both modes) | sign-off |
-| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 2.391 ns slow, 1.089 ns fast | own check, extracted |
-| Skew, core_clk | at most 0.6 ns | 0.445 ns slow, 0.244 ns fast | own check, extracted |
-| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.567 ns, 0.022 ns slow; 0.238 ns, 0.011 ns fast | own check, extracted |
-| Slew, capacitance, fanout | Liberty limits | FAIL: five `u_win_b1` A_DIN pins over slew at the slow corner | sign-off |
-| Routing, DRC, LVS | no overflow, no DRC, LVS clean | overflow 0 at global route; 0 router markers, 0 DRC, LVS clean | sign-off |
-| Antennas | none | none | sign-off |
-| Static IR drop | 3% per rail, fed at the TopMetal1 pins | passed | sign-off |
-| Power | workload stream | 64.1 mW | sign-off |
-| Die area | at most 3,940,000 um2 | 3,935,270 um2 | sign-off |
-| Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | own check |
-| Four-state | no unknown control output after reset | pass, 773 cycles, RTL and netlist | own check |
-| Latency | constant, at most 9 cycles | 8 cycles in every bench run | bench |
-| Throughput | one crossing per 3 cycles | 3.000 cycles per crossing | bench, test=workload |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed | sign-off |
-| Size | about 32,000 cells | 35,862 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11) | sign-off |
-| Utilization | 46% at floorplan | 46.0% at floorplan | run 003 |
-| Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF FAIL (electrical only) | sign-off |
+| Target | Requirement | slc (run 014) | slc_eco | Source |
+|---|---|---|---|---|
+| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.017 ns slow, +2.163 ns typical, +3.145 ns fast | not routed | sign-off |
+| Setup, shift | 40 ns | +3.754 ns slow | not routed | sign-off |
+| Hold | every corner and mode | +0.052 ns fast, +0.105 ns typical, +0.194 ns slow (both modes) | not routed | sign-off |
+| TNS | 0 | 0 at every corner and mode | not routed | sign-off |
+| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | met in the slack above | estimate -0.031 ns for sw_* (runs/route/eco_reach.txt) | sign-off, estimate |
+| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 2.387 ns slow, 1.086 ns fast | not routed | own check, extracted |
+| Skew, core_clk | at most 0.6 ns | 0.438 ns slow, 0.238 ns fast | not routed | own check, extracted |
+| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.567 ns, 0.023 ns slow; 0.238 ns, 0.011 ns fast | not routed | own check, extracted |
+| Slew, capacitance, fanout | Liberty limits | no pin over a limit | not routed | sign-off |
+| Routing, DRC, LVS | no overflow, no DRC, LVS clean | overflow 0 at global route; 0 router markers, 0 DRC, LVS clean | 1,172 router markers after nine passes | sign-off, run 015 |
+| Antennas | none | none | not routed | sign-off |
+| Static IR drop | 3% per rail, fed at the TopMetal1 pins | 18.0 mV (1.50%) on the worse rail | not routed | sign-off |
+| Power | workload stream | 64.2 mW | not routed | sign-off |
+| Die area | at most 3,940,000 um2 | 3,935,274 um2 | same outline | sign-off |
+| ECO disturbance | at most 2,000 cells added, resized or moved, no flop added | not applicable | 430 cells moved or resized before routing; not final | run 015 |
+| Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | not routed | own check |
+| Four-state | no unknown control output after reset | pass, 773 cycles, RTL and netlist | same RTL | own check |
+| Latency | constant, at most 9 cycles | 8 cycles in every bench run | same RTL | bench |
+| Throughput | one crossing per 3 cycles | 3.000 cycles per crossing | same RTL | bench, test=workload |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed | same RTL | sign-off |
+| Size | about 32,000 cells | 35,862 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11) | same netlist | sign-off |
+| Utilization | 46% at floorplan | 46.0% at floorplan | same floorplan | run 003 |
+| Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS | not run | sign-off |
 
-The flow's own timing view now reads the worst setup and hold within 1 ps
-of sign-off on the same database (run 008).
+The flow's own timing view reads the worst setup and hold within 1 ps of
+sign-off on the same database (runs 008 and 014).
 
 ## RTL freeze
 
@@ -67,24 +73,27 @@ report, a review or a failing test, named in its commit.
 
 | Path | Contents |
 |---|---|
-| doc/ | specification, ports and registers, review findings |
+| doc/ | specification with floorplan, grid and clock trees, ports and registers, integration notes, review findings |
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | Python reference model, its tests and the vector generator |
 | tb/ | self-checking top-level testbench |
 | tests/cases/ | vectors written by the model's generator |
 | constraints/ | SDC of the functional and scan-shift modes |
-| flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | floorplan and own checks |
-| signoff/ | sign-off configuration and the locked limits |
+| flow/ | Yosys and OpenROAD scripts of the base, one per stage |
+| eco/ | pin-move ECO scripts on the base's routed database, its constraint patch and make rules |
+| mk/ | make rules of the hand-off views |
+| scripts/ | own checks, view writers, pin order generator |
+| handoff/ | committed pin order of each revision, generated from its database |
+| signoff/ | sign-off configurations of both revisions and the locked limits |
 | runs/ | run table, run records, pictures and report excerpts |
 
 ## Tools
 
 The flow needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, the IHP SG13G2 PDK in `$PDK_ROOT` and the
-OpenROAD flow scripts' platform files in `$FLOW_HOME`. The sign-off is the
-machine's `signoff` command, configured in `signoff/slc.toml`. Only its
-SIGNOFF PASS counts as signed off.
+KLayout, Python 3 with pytest, GNU patch, the IHP SG13G2 PDK in `$PDK_ROOT`
+and the OpenROAD flow scripts' platform files in `$FLOW_HOME`. The sign-off
+is the machine's `signoff` command, configured in `signoff/slc.toml` and
+`signoff/slc_eco.toml`. Only its SIGNOFF PASS counts as signed off.
 
 ## Use
 
@@ -93,49 +102,70 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, `signoff run signoff/slc.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with the
-floorplan check, and `signoff run --early` on the placed database. `make
-place` builds the placed database in build/flow/, and each stage is redone
-only when the content of its inputs changes.
+lock,design,bench,coverage,mutants`, the flow through global placement with
+the floorplan check, `signoff run --early` on the placed database, and for
+the ECO `signoff run signoff/slc_eco.toml --only lock,design` on its patched
+constraints and the pin-side check of its pin move on the placed database.
+`make place` builds the placed database in build/flow/, and each stage is
+redone only when the content of its inputs changes.
 
     make signoff
 
-rebuilds every stage from synthesis to the GDS (build/flow/6_final.gds),
-repairing the routed block in up to three rounds on the parasitics that
-sign-off extracts (stages 5_3 to 5_5, runs/007-route-eco.rst), runs
-`signoff run signoff/slc.toml` in both modes at every corner, and then the
-own checks: scan shift through every chain of the final netlist, the
-four-state run, and insertion delay and skew per domain at each corner on
-the extracted final database. `make publish-route` copies the pictures
-(the placement of the port registers among them) and the ECO reach
-estimate of `make eco-reach` to runs/route. With `SIGNOFF_ARGS=--record` it renews
-runs/signoff.csv, whose figures later runs are held to; a run whose figures
-move needs it. On 8 threads the flow takes about an hour and the
-sign-off run about 25 minutes.
+rebuilds every stage of the base from synthesis to the GDS
+(build/flow/6_final.gds), repairing the routed block in up to three rounds
+on the parasitics that sign-off extracts (stages 5_3 to 5_5). It then runs
+`signoff run signoff/slc.toml` while `make eco` builds the ECO in build/eco
+on a copy of the base's final database, signs off the ECO with
+`signoff/slc_eco.toml`, runs the own checks on both revisions (scan shift,
+four-state run, insertion delay and skew per domain and corner, and for the
+ECO the difference from the base and the pin-side check), and builds the
+hand-off views. With `SIGNOFF_ARGS=--record` it renews runs/signoff.csv,
+whose figures later runs are held to. On 8 threads the base flow takes
+about an hour and its sign-off run about 25 minutes. At present the ECO's
+first stage stops after sixteen routing passes with violations left
+(run 015), so the target fails there after the base's sign-off.
+
+    make views
+
+writes the hand-off views of each revision into build/views/REV/: GDS, a
+LEF abstract with the L outline on the OVERLAP layer, Liberty at each corner
+(each written in a session of its own from constraints without a driving
+cell), the final and the power-aware netlist, sign-off's SPEF at each
+corner, stand-alone SDC of each mode and the pin order. It needs the
+revision's sign-off run first. `make publish-route` copies the pictures and
+the ECO reach estimate of `make eco-reach` to runs/route.
 
 ## Open items
 
-signoff/pending holds one row, the SRAM input slews of run 012. The run
-records say what was tried:
+signoff/pending is empty: the base has no open sign-off item. The run
+records say what was tried.
 
-- Five A_DIN pins of `u_win_b1` are over their slew limit at the slow
-  corner. The routed repair counted them before each round and did not
-  mend them; the cause was not traced (runs/012-rebuild.rst).
-- The pin-move ECO is not done. Its estimated reach on run 012 leaves
-  `sw_strobe` +0.025 ns after the move if its pin sits mid-edge, so the
-  ECO must place it near the notch corner or buffer it
-  (runs/010-register-guides.rst, runs/route/eco_reach.txt).
-- Setup margin is +0.052 ns at the slow corner, less than run 007's
-  +0.126 ns. A development build of the same commit ended at +0.004 ns,
-  since the detailed router does not repeat exactly.
+- The pin-move ECO does not route (run 015). Five attempts at the placement
+  of the input cells and the global routing capacity left the detailed
+  router with at least 1,172 violations, most of them Metal2 shorts west of
+  the notch corner. The moved nets must all cross the corridor below the
+  notch, where the base's wires take 714 of 1,258 Metal2 and Metal4 tracks;
+  the ECO would raise that to 85%. Closing it needs a base that keeps about
+  350 tracks free there, a change of the floorplan, and a new base
+  sign-off. Until then `slc_eco` has no routed database, no sign-off run,
+  no hand-off views and no release.
+- The ECO's estimated port reach is -0.031 ns for the small-wheel inputs
+  under the 4.4 ns budget with the pins spread over the whole edge
+  (runs/route/eco_reach.txt); the ECO places them from the corner at a
+  pitch of 0.84 um, which shortens the far pins' wires, but no routed
+  figure exists.
+- Setup margin of the base is +0.017 ns at the slow corner. The buffers on
+  near-limit SRAM outputs add a stage to the read paths, and the detailed
+  router does not repeat exactly, so a rebuild can land a few tens of
+  picoseconds either side.
 - The late-sink move of the clock trim ignores the macros between a sink
   and its new buffer; the latest core_clk sink comes from it
   (runs/011-clock-skew.rst).
 - The extraction, which sign-off also runs, can cut a net in two where a
   router wire chains two paths through a crowded via stack (run 009).
-  Stage 5_3 buffers such a net, found by query; no net needed it in run
-  012. This is a fault of the extraction in the `signoff` command as
-  well, mitigated in the layout, not fixed.
+  Stage 5_3 buffers such a net, found by query; no net needed it in runs
+  012 to 014. This is a fault of the extraction in the `signoff` command
+  as well, mitigated in the layout, not fixed.
 - Two mutants survive (a table write that also loads an unused capture
   register, and the request synchronizer's first stage without reset); both
   are judged unobservable at the ports and are listed in tb/README.rst.

@@ -137,8 +137,8 @@ the ECO reach estimate of `make eco-reach` to runs/route.
 
 ## Open items
 
-signoff/pending is empty: the base has no open sign-off item. The run
-records say what was tried.
+signoff/pending holds no row of the base. Its one row covers the ECO
+revision, which is not routed. The run records say what was tried.
 
 - The pin-move ECO does not route (run 015). Five attempts at the placement
   of the input cells and the global routing capacity left the detailed

@@ -39,7 +39,8 @@ The attempts and what the routers reported are given below.
        (at 0.25 and 0.50 on Metal2 and Metal3 the incremental global route
        still overflowed by 253)
      - Detailed routing 10,447, 3,431, 3,208, 1,755, 1,415, 1,228, 1,201,
-       1,180 and 1,172 violations after nine passes (76 minutes)
+       1,180, 1,172, 1,172 and 1,166 violations after eleven passes (2 h
+       38 min); stopped
    * - 4
      - As 3, pins from 100 um above the corner, Metal2 0.25
      - 11,961, 4,295, 3,871 after three passes; stopped, no better than 3
@@ -47,6 +48,14 @@ The attempts and what the routers reported are given below.
      - As 4, with the turn west of the corner (120 x 180 um) held at the
        base's adjustments
      - Global routing finished with congestion (GRT-0116)
+
+A probe on attempt 3's placement also took the wires off the 688 base
+signal nets that cross the corridor below the notch (the clock nets kept
+theirs), to let global routing share the corridor among all of them. It
+is not an ECO, which routes only the nets it changes. Incremental global
+routing dropped the non-default rule of three clock nets "to reduce
+congestion" (GRT-0273) and had not ended after 40 minutes, against 4
+minutes for the base's whole global route; it was stopped.
 
 A debug run of attempt 3's placement, stopped after two passes, wrote its
 2,801 markers: 2,100 shorts and 701 spacing errors, 2,031 on Metal2, and

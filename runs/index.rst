@@ -135,5 +135,5 @@ clock tree and routing exist.
      - not measured
      - not measured
      - 1,693 on a full global route of attempt 2
-     - 1,172 router markers after nine passes (attempt 3)
+     - 1,166 router markers after eleven passes (attempt 3)
      - not measured

@@ -43,7 +43,7 @@ revision has no routed database, so none of its figures is measured.
 | Skew, core_clk | at most 0.6 ns | 0.438 ns slow, 0.238 ns fast | not routed | own check, extracted |
 | Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.567 ns, 0.023 ns slow; 0.238 ns, 0.011 ns fast | not routed | own check, extracted |
 | Slew, capacitance, fanout | Liberty limits | no pin over a limit | not routed | sign-off |
-| Routing, DRC, LVS | no overflow, no DRC, LVS clean | overflow 0 at global route; 0 router markers, 0 DRC, LVS clean | 1,172 router markers after nine passes | sign-off, run 015 |
+| Routing, DRC, LVS | no overflow, no DRC, LVS clean | overflow 0 at global route; 0 router markers, 0 DRC, LVS clean | 1,166 router markers after eleven passes | sign-off, run 015 |
 | Antennas | none | none | not routed | sign-off |
 | Static IR drop | 3% per rail, fed at the TopMetal1 pins | 18.0 mV (1.50%) on the worse rail | not routed | sign-off |
 | Power | workload stream | 64.2 mW | not routed | sign-off |
@@ -142,7 +142,7 @@ revision, which is not routed. The run records say what was tried.
 
 - The pin-move ECO does not route (run 015). Five attempts at the placement
   of the input cells and the global routing capacity left the detailed
-  router with at least 1,172 violations, most of them Metal2 shorts west of
+  router with at least 1,166 violations, most of them Metal2 shorts west of
   the notch corner. The moved nets must all cross the corridor below the
   notch, where the base's wires take 714 of 1,258 Metal2 and Metal4 tracks;
   the ECO would raise that to 85%. Closing it needs a base that keeps about

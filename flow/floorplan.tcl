@@ -52,12 +52,30 @@ set row_height  3.78
 set site_width  0.48
 set core_height [snap [expr {sqrt($core_area / 0.9)}] $row_height]
 set core_width  [snap [expr {1.2 * $core_height}] $site_width]
-set notch_width  [snap [expr {$core_width / 2.0}] $site_width]
 set notch_height [snap [expr {$core_height / 2.0}] $row_height]
 
 # Margins are whole tracks, so that tracks and rows share one grid.
 set margin_x 4.80
 set margin_y 3.78
+
+# The notch is as narrow as the row of small-wheel pins on its north-facing
+# edge allows: the two upper pT macros with their halo, the die's margin and
+# 2 um at the concave corner, one Metal2 track a pin and 2 um at the far end.
+# What half the box would leave over widens the corridor below the notch,
+# through which the pin-move revision brings every small-wheel net.
+set sram_halo     40.0
+set pt_pair_width [expr {2 * 416.64}]
+set small_wheel_pins 0
+foreach bterm [$block getBTerms] {
+    if {[string match sw_* [$bterm getName]]} {
+        incr small_wheel_pins
+    }
+}
+set pin_row_width [expr {$small_wheel_pins * $site_width}]
+set notch_width [snap [expr {$pt_pair_width + $sram_halo + $margin_x + 2.0 + $pin_row_width + 2.0}] $site_width]
+if {$notch_width > $core_width / 2.0} {
+    set notch_width [snap [expr {$core_width / 2.0}] $site_width]
+}
 
 set x0 $margin_x
 set y0 $margin_y
@@ -240,7 +258,7 @@ place_pin_row [concat [bus_bits bw_frame 72 143] bw_strobe [bus_bits bw_bcid 0 1
 # concave corner, over the register cluster.
 set cluster_x1 [expr {$pt_a0_x - $halo}]
 place_pin_row [concat [bus_bits sw_frame 0 335] sw_strobe [bus_bits sw_bcid 0 11]] \
-    Metal2 notch [expr {$corner_x + 2.0}] $cluster_x1
+    Metal2 notch [expr {$corner_x + $margin_x + 2.0}] $cluster_x1
 
 # South edge, west to east: test, core clock and reset, candidate output,
 # fabric clock and reset, AHB-Lite. The stretch under the west column is

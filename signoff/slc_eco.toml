@@ -6,6 +6,11 @@ name    = "slc_eco"
 design  = "design.json"
 patience = 3                       # a flat die of 3.1 mm2 with eight macros
 
+# Pin order of the hand-off, generated from the database by scripts/pin_order.tcl
+[[rebuilt]]
+committed = "handoff/slc_eco_pin_order.txt"
+built     = "build/views/slc_eco/slc_eco_pin_order.txt"
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/eco/6_final.odb"

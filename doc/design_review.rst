@@ -9,7 +9,8 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. A second
 set of cases (SR) was worked through the plan later. Each finding that held is
-listed below with its fix and the test or run that covers it. Bench runs are
+listed below with its fix and the test or run that covers it. LR-1 was found
+by a layout run, not by working cases through the plan. Bench runs are
 named by their plusargs (see tb/README.rst).
 
 .. list-table:: Findings, fixes and cover
@@ -81,6 +82,11 @@ named by their plusargs (see tb/README.rst).
      - Minor
      - TopMetal1 straps drop to the rails, and Metal5 straps run over the macros only.
      - Grid and IR checks, congestion map
+   * - LR-1
+     - The pin-move revision's 349 small-wheel nets all cross the corridor below the notch's corner, where the base's wires already took 714 of 1,258 Metal2 and Metal4 tracks; five routing attempts of the ECO failed (runs/015-eco-routing.rst)
+     - Serious
+     - The notch is as narrow as the base's small-wheel pin row allows, which widens the corridor, and sector A's match array is placed wholly in channel A, so that only its segments and outputs cross the corner's line.
+     - Run 016: crossing count at placement, ECO routing and sign-off of both revisions (runs/016-corridor.rst)
    * - SR-1
      - The asynchronously set core-down flag reaches the AHB state and response flops, which can disagree and hang the bus
      - Serious

@@ -18,9 +18,12 @@ frames, registers and tables. The floorplan, grid and clock trees are given in
 section 6 of Small-wheel coincidence unit: specification.
 
 The outline is an L with a bounding box of 2173.44 x 1810.62 um. The notch of
-1081.92 x 903.42 um at the north-east corner is left for the small-wheel link
-receiver, and its concave corner is at (1091.52, 907.20). Coordinates are in
-um from the south-west corner of the die.
+1049.76 x 903.42 um at the north-east corner is left for the small-wheel link
+receiver, and its concave corner is at (1123.68, 907.20). Coordinates are in
+um from the south-west corner of the die. This is the current floorplan
+(run 016). The last signed-off base, run 014, had a notch of 1081.92 x
+903.42 um with its corner at (1091.52, 907.20); its figures below are
+marked as such.
 
 2 Revisions
 ===========
@@ -28,11 +31,15 @@ um from the south-west corner of the die.
 The block ships in two revisions. The base ``slc`` is the routed block of the
 full flow. The pin-move ECO ``slc_eco`` is made on the base database for the
 top level's revised floorplan, in which the receiver's ports face west. The
-ECO revision has not been routed clean yet. Its scripts move the pins and
-pull the input cells, but the detailed router does not converge, because
-every moved net must cross the corridor below the notch. The base's wires
-already take 714 of the 1,258 Metal2 and Metal4 tracks there, and the ECO's
-349 nets would raise that to 85% (runs/015-eco-routing.rst). The
+ECO revision has no final database yet. On run 014's base its moved
+nets did not route, because every one of them crosses the corridor below
+the notch, where the base's wires took 714 of the 1,258 Metal2 and Metal4
+tracks (runs/015-eco-routing.rst). The base was changed for it (run 016):
+the notch is narrower, which widens that corridor, and sector A's match
+array lies wholly north of the corner, so fewer base wires cross. On the
+new base's routed database, before its repair rounds, the ECO's first
+stage routed the moved nets clean. The new base is not signed off yet, so
+neither revision of the current floorplan is. The
 differences between the revisions are given below.
 
 .. list-table:: Differences between the revisions
@@ -53,10 +60,10 @@ differences between the revisions are given below.
      - 4.2 ns
    * - Standard cells added, resized or moved against the base
      - None
-     - Not measured, because the revision is not routed (limit 2,000)
+     - Not measured on a final database (limit 2,000); 532 in the first stage of the trial of run 016
    * - Sign-off
-     - Run 014, SIGNOFF PASS (commit bfcc538)
-     - Not signed off, since it is not routed clean (runs/015-eco-routing.rst)
+     - Run 014, SIGNOFF PASS (commit bfcc538, former floorplan); the current floorplan is not signed off (run 016)
+     - Not signed off, since it has no final database (runs/016-corridor.rst)
 
 Everything else is to be identical in both revisions: the function (the
 ECO must be proved equivalent to the frozen RTL), the eight macros and their
@@ -64,7 +71,7 @@ places, the clock-tree cells (buffers and gates), the scan chains, the pins
 on the west and south edges, the supply pins and every other budget. Only the
 ``sw_*`` pins, the cells on their paths and the two budgets above differ, and
 no flop is added. The ECO scripts keep to these limits, and the checks of the
-frozen items will run with the ECO's sign-off once it is routed.
+frozen items will run with the ECO's sign-off once it has a final database.
 
 3 Pins
 ======
@@ -95,10 +102,10 @@ and 638.4, each from north to south. The south edge holds, from x 862.1 to
 ``hresetn`` and the AHB-Lite ports. The small-wheel pins run ``sw_frame[0]``
 to ``[335]``, ``sw_strobe``, ``sw_bcid[0]`` to ``[11]``, with ``sw_frame[0]``
 next to the concave corner in both revisions. In the base they lie between
-x 1108.3 and 1275.4 at a pitch of 0.48 um (run 014). The ECO script places
-them on the east-facing edge (x 1091.52) on Metal3, between y 909.30 and
-1201.62 at a pitch of 0.84 um. This placement is a plan of the ECO script
-and not a signed-off result. Signal pins are 0.2 x 1.0 um on Metal2 and
+x 1127.0 and 1294.1 at a pitch of 0.48 um. The ECO script places them on
+the east-facing edge (x 1123.68) on Metal3, between y 909.30 and 1201.62 at
+a pitch of 0.84 um. The pin order of each revision is committed in
+handoff/ and held to its layout by sign-off; neither is signed off yet. Signal pins are 0.2 x 1.0 um on Metal2 and
 1.0 x 0.2 um on Metal3.
 
 4 Clocks
@@ -144,8 +151,9 @@ measured. The figures of ``slc`` are given below.
      - 0.227 / 0.238
      - 0.232
 
-The clock arrival of ``slc_eco`` is not measured, because the ECO revision is
-not routed (runs/015-eco-routing.rst).
+The clock arrival of ``slc_eco`` is not measured, because the ECO revision
+has no final database (runs/016-corridor.rst). The figures above are those
+of run 014's layout; the current floorplan has none yet.
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew in each domain.
 ``core_clk`` and ``hclk`` are asynchronous to each other.
@@ -257,8 +265,8 @@ VSS     18.0 mV (1.50%)     (19.4, 653.6)         3%
 ======  ==================  ====================  ======
 
 The workload draws 64.2 mW in run 014. The power and IR drop of ``slc_eco``
-are not measured, because the ECO revision is not routed
-(runs/015-eco-routing.rst).
+are not measured, because the ECO revision has no final database
+(runs/016-corridor.rst).
 
 8 Scan
 ======
@@ -283,8 +291,8 @@ Chain  Clock     Flops
 =====  ========  =====
 
 The ECO scripts keep these chains flop for flop. The scan shift of the ECO
-revision has not been run, because that revision is not routed
-(runs/015-eco-routing.rst). In run 014 the scan shift passed through all
+revision has not been run, because that revision has no final database
+(runs/016-corridor.rst). In run 014 the scan shift passed through all
 eight chains.
 
 9 Resets

@@ -210,7 +210,13 @@ its reset pin and repair adds buffers (section 6).
 6 Floorplan, power grid and clock trees
 =======================================
 
-Coordinates are in um from the south-west corner of the die.
+Coordinates are in um from the south-west corner of the die. The outline,
+macros, channels and pins below are those of the current floorplan, with
+the notch narrowed to the small-wheel pin row (run 016). The routed
+figures (cell counts, power grid drop, clock trees) are those of run 014,
+the last signed-off base, whose notch was half the box wide (1081.92 um,
+corner at (1091.52, 907.20) on the die); the current floorplan has no
+signed-off layout yet.
 
 6.1 Outline
 -----------
@@ -218,8 +224,12 @@ Coordinates are in um from the south-west corner of the die.
 The core is sized from the synthesized netlist, after the synthesis buffers
 are removed and the tie cells added, at the starting utilization of 46%. The
 L keeps three quarters of a box that is 1.2 times as wide as tall, so its area
-is 0.9 H\ :sup:`2` for a box height H. The notch is the north-east quarter of
-the box. The derivation with the figures of run 014 is given below.
+is 0.9 H\ :sup:`2` for a box height H. The notch takes the north half of the
+box's height, and its width is as narrow as the base's row of small-wheel
+pins on its north-facing edge allows; the width that half the box would
+leave over widens the corridor below the notch, through which the pin-move
+revision brings every small-wheel net (runs/015-eco-routing.rst). The
+derivation with the figures of run 016 is given below.
 
 =======================  ==========================================  ===============
 Quantity                 Derivation                                  Value
@@ -231,20 +241,24 @@ Box height H             sqrt(target / 0.9) = 1802.81, rounded up    1803.06 um
                          to 477 rows of 3.78
 Box width                1.2 H = 2163.67, rounded up to 4,508        2163.84 um
                          sites of 0.48
-Notch                    Half the width and half the height,         1081.92 x
-                         rounded up to sites and rows                903.42 um
-L core area              Box less notch                              2,924,105 um2
-Utilization              (cells + macros) / L core area              46.02%
+Notch width              Two pT macros (833.28), their halo (40),    1049.76 um
+                         the die margin and 2 um at the corner
+                         (6.80), 349 pins at 0.48 (167.52) and 2 um
+                         at the far end, rounded up to sites
+Notch height             Half the height, rounded up to rows         903.42 um
+L core area              Box less notch                              2,953,159 um2
+Utilization              (cells + macros) / L core area              45.56%
 Die                      Core with margins of 4.80 (x) and 3.78 (y)  2173.44 x
                                                                      1810.62 um
 =======================  ==========================================  ===============
 
 The margins are whole tracks, so that tracks and rows share one grid. The
-notch's concave corner is at (1091.52, 907.20) on the die and (1086.72,
-903.42) on the core. The die's bounding box is 3,935,274 um2 (run 014,
-sign-off), which is the figure held against the outline goal of 3,940,000
-um2. After routing the block holds 46,642 standard cells of 608,481 um2,
-and cells and macros fill 52.2% of the L core (run 014).
+notch's concave corner is at (1123.68, 907.20) on the die and (1118.88,
+903.42) on the core. The die's bounding box is 3,935,274 um2, which is the
+figure held against the outline goal of 3,940,000 um2. The L core is 1.0%
+larger than the starting utilization asks, because the notch is narrower
+than half the box. After routing, run 014's block held 46,642 standard
+cells of 608,481 um2, and cells and macros filled 52.2% of its L core.
 
 6.2 Macros, channels and corridor
 ---------------------------------
@@ -281,8 +295,8 @@ Area                   Place                                Size
 Channel B              Between u_win_b1 and u_win_b0        498.85 um high
 Channel A              Between u_win_a1 and u_win_a0        498.85 um high
 pT channel             Between the two pT pairs             160.00 um high
-Corridor               x 829.28 to 1086.72, full height     257.44 um wide
-Small-wheel corner     x 1086.72 to 1295.36, below notch    208.64 um wide
+Corridor               x 829.28 to 1118.88, full height     289.60 um wide
+Small-wheel corner     x 1118.88 to 1295.36, below notch    176.48 um wide
 =====================  ===================================  =====================
 
 The corridor runs from the west column's halo to the notch's corner. It
@@ -290,6 +304,18 @@ carries the north-south wiring between the channels and the east part, so
 cells may fill at most 30% of it. The small-wheel corner, between the
 corridor and the halo of u_pt_a0, is left free for the small-wheel port
 registers.
+
+Sector A's match array and window capture belong in channel A. Global
+placement left part of them south of the notch's corner, beside the rank
+(the pass registers and the best-segment logic), so that the pass bits
+crossed the corridor below the corner as well as the segments. Stage 3_1
+therefore moves every cell of ``u_match_a`` and ``u_window_a`` that lies
+south of the corner, and every placement buffer that drives only such
+cells, into channel A, each to the mean place of its neighbours there,
+nearest first; stage 3_4 legalizes them. Only the segments and the 24
+match outputs then cross below the corner. A placement-level count of the
+nets that cross the corner's line fell from 687 to 521 in a trial on the
+former floorplan (runs/016-corridor.rst).
 
 6.3 Pins
 --------
@@ -299,7 +325,7 @@ evenly on the track grid in the order given. Each big-wheel group sits at the
 mouth of its sector's channel with candidate 0 of the sector at the north
 end. The stretch of the south edge under the west column is left free,
 because the lowest SRAM blocks the routing layers there. The pin sides of
-both revisions are given below (base figures from run 014).
+both revisions are given below (the current floorplan, run 016).
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -325,18 +351,19 @@ both revisions are given below (base figures from run 014).
      - As the base
      - 6.24 um
    * - sw_frame[0] to [335], sw_strobe, sw_bcid[0] to [11]
-     - Notch's north-facing edge (y 907.20), Metal2, x 1108.3 to 1275.4,
+     - Notch's north-facing edge (y 907.20), Metal2, x 1127.0 to 1294.1,
        west to east from the concave corner
-     - Notch's east-facing edge (x 1091.52), Metal3, y 909.30 to 1201.62,
+     - Notch's east-facing edge (x 1123.68), Metal3, y 909.30 to 1201.62,
        south to north from the concave corner
      - 0.48 um in the base, 0.84 um in the ECO
 
 Buses run from bit 0 upwards within each group. In both revisions
 ``sw_frame[0]`` is the pin next to the concave corner and the order is the
 same. Only the small-wheel pins differ between the revisions. The ECO's
-small-wheel pins are those that the ECO script places. They are a plan and
-not a signed-off result, because the ECO revision has not been routed clean
-(runs/015-eco-routing.rst).
+small-wheel pins are those that the ECO script places, and the committed
+pin order of each revision (handoff/) is held to its layout by sign-off.
+Neither is a signed-off result yet: the ECO revision has no final database
+(runs/015-eco-routing.rst, runs/016-corridor.rst).
 
 6.4 Power grid
 --------------
@@ -376,7 +403,7 @@ VSS     18.0 mV (1.50%)             (19.4, 653.6)         36 mV (3%)
 
 Both worst points lie at the west edge, at the mouths of channels A (VDD)
 and B (VSS). The drop of the ECO revision is not measured, because that
-revision is not routed (runs/015-eco-routing.rst).
+revision has no final database (runs/016-corridor.rst).
 
 6.5 Clock trees
 ---------------
@@ -482,8 +509,8 @@ Figures are in ns. In run 014 the SRAM clock pins arrive between 2.129 and
 The latest ``core_clk`` sink, ``u_align.cand_select_q[10]``, is one that
 step 5 moved to a buffer on the far side of the pT macros, since that step
 checks distance and not the macros in between. The clock trees of the ECO
-revision are not measured, because that revision is not routed
-(runs/015-eco-routing.rst).
+revision are not measured, because that revision has no final database
+(runs/016-corridor.rst).
 
 7 Timing budgets
 ================

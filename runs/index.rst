@@ -137,3 +137,11 @@ clock tree and routing exist.
      - 1,693 on a full global route of attempt 2
      - 1,166 router markers after eleven passes (attempt 3)
      - not measured
+   * - 016-corridor
+     - Base with the narrower notch: first repair round (5_3) not ended when recorded; ECO first stage on its 5_2 database routed clean
+     - -1.575 before 5_3 (sign-off's extraction, flow view)
+     - -61.868 before 5_3
+     - -0.194 before 5_3
+     - 0 at global route
+     - 0 after 5_2 (20 passes); ECO first stage 0 after eight passes; 5_3 reroute 7,311 after three passes
+     - 45.6% at floorplan

@@ -9,53 +9,63 @@ overlap, and sends the four highest candidates to the central-trigger
 serializer 8 cycles after the big-wheel strobe. A 32-bit AHB-Lite slave on the
 50 MHz fabric clock loads the tables and holds the configuration and counters.
 
-![Routed layout](runs/route/layout.png)
+![Routed layout of run 014 (former floorplan)](runs/route/layout.png)
 
-The base revision `slc` is signed off. `make gds` and `signoff run
-signoff/slc.toml --record` on a clean checkout of commit `bfcc538`, with an
-empty build folder on 8 threads, ended SIGNOFF PASS with 29 checks passed,
-and the own checks (scan shift, four-state, clock trees) passed on the same
-build (run 014, runs/014-signoff.rst, runs/route/signoff.txt). The routed
-database of commit `bfcc538` is the starting point of the pin-move ECO. No
-flow script that builds the base has changed since that commit.
+The base revision `slc` was last signed off at commit `bfcc538` (run 014):
+`make gds` and `signoff run signoff/slc.toml --record` on a clean checkout
+with an empty build folder on 8 threads ended SIGNOFF PASS with 29 checks
+passed, and the own checks (scan shift, four-state, clock trees) passed on
+the same build (runs/014-signoff.rst, runs/route/signoff.txt). The figures
+in the table below are from that run.
 
-The pin-move ECO revision `slc_eco` is not signed off. Its scripts (eco/)
-move the small-wheel pins and pull their input cells, but the detailed
-router does not route the moved nets clean: every one of them must cross
-the corridor below the notch, whose Metal2 and Metal4 tracks the base
-already uses to 57% (run 015). Release 1.0 has not been made.
+The pin-move ECO could not be routed on that base (run 015): all 349 moved
+nets cross the corridor below the notch, where the base's wires took 714 of
+1,258 Metal2 and Metal4 tracks. Commit `80269c4` therefore changed the base:
+the notch is as narrow as the base's small-wheel pin row allows, which
+widens that corridor by 32 um, and global placement moves the part of sector
+A's match array that it left south of the corner into channel A. The nets
+across the corner's line fell from 687 to 513 at the clock tree, and the
+ECO's first stage, run on the new base's routed database before its repair
+rounds, routed the moved nets with 0 violations after eight passes
+(runs/016-corridor.rst). This base is not signed off: its full run (run
+016, `make signoff` on a clean checkout of `521e181`) had not finished its
+first repair round when this was written, whose detailed routing read
+7,311 violations after three passes. Neither revision of the current
+commit is signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
-Figures of the base are from run 014 (commit `bfcc538`), read from sign-off's
-report and runs/signoff.csv; the own checks are from the same build. Timing
-is sign-off's, at its three corners with its own extraction. The ECO
-revision has no routed database, so none of its figures is measured.
+Figures of the base are from run 014 (commit `bfcc538`, the former
+floorplan), read from sign-off's report and runs/signoff.csv; the own checks
+are from the same build. Timing is sign-off's, at its three corners with its
+own extraction. The ECO revision has no final database, so none of its
+figures is signed off; the ECO column gives the trial of run 016 where one
+exists.
 
-| Target | Requirement | slc (run 014) | slc_eco | Source |
+| Target | Requirement | slc (run 014, former floorplan) | slc_eco | Source |
 |---|---|---|---|---|
-| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.017 ns slow, +2.163 ns typical, +3.145 ns fast | not routed | sign-off |
-| Setup, shift | 40 ns | +3.754 ns slow | not routed | sign-off |
-| Hold | every corner and mode | +0.052 ns fast, +0.105 ns typical, +0.194 ns slow (both modes) | not routed | sign-off |
-| TNS | 0 | 0 at every corner and mode | not routed | sign-off |
-| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | met in the slack above | estimate -0.031 ns for sw_* (runs/route/eco_reach.txt) | sign-off, estimate |
-| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 2.387 ns slow, 1.086 ns fast | not routed | own check, extracted |
-| Skew, core_clk | at most 0.6 ns | 0.438 ns slow, 0.238 ns fast | not routed | own check, extracted |
-| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.567 ns, 0.023 ns slow; 0.238 ns, 0.011 ns fast | not routed | own check, extracted |
-| Slew, capacitance, fanout | Liberty limits | no pin over a limit | not routed | sign-off |
-| Routing, DRC, LVS | no overflow, no DRC, LVS clean | overflow 0 at global route; 0 router markers, 0 DRC, LVS clean | 1,166 router markers after eleven passes | sign-off, run 015 |
-| Antennas | none | none | not routed | sign-off |
-| Static IR drop | 3% per rail, fed at the TopMetal1 pins | 18.0 mV (1.50%) on the worse rail | not routed | sign-off |
-| Power | workload stream | 64.2 mW | not routed | sign-off |
+| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.017 ns slow, +2.163 ns typical, +3.145 ns fast | no final database | sign-off |
+| Setup, shift | 40 ns | +3.754 ns slow | no final database | sign-off |
+| Hold | every corner and mode | +0.052 ns fast, +0.105 ns typical, +0.194 ns slow (both modes) | no final database | sign-off |
+| TNS | 0 | 0 at every corner and mode | no final database | sign-off |
+| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | sw_* +1.615 ns, cand_* +3.656 ns setup at the slow corner | trial on run 016's stage 5_2 database: sw_* +1.154 ns setup, +0.191 ns hold (worst corners); cand_* +3.120 ns setup | sign-off, flow trial |
+| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 2.387 ns slow, 1.086 ns fast | no final database | own check, extracted |
+| Skew, core_clk | at most 0.6 ns | 0.438 ns slow, 0.238 ns fast | no final database | own check, extracted |
+| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.567 ns, 0.023 ns slow; 0.238 ns, 0.011 ns fast | no final database | own check, extracted |
+| Slew, capacitance, fanout | Liberty limits | no pin over a limit | no final database | sign-off |
+| Routing, DRC, LVS | no overflow, no DRC, LVS clean | overflow 0 at global route; 0 router markers, 0 DRC, LVS clean | moved nets: 0 router markers after eight passes on run 016's stage 5_2 database (trial); 1,166 on run 014's base (run 015) | sign-off, runs 015 and 016 |
+| Antennas | none | none | no final database | sign-off |
+| Static IR drop | 3% per rail, fed at the TopMetal1 pins | 18.0 mV (1.50%) on the worse rail | no final database | sign-off |
+| Power | workload stream | 64.2 mW | no final database | sign-off |
 | Die area | at most 3,940,000 um2 | 3,935,274 um2 | same outline | sign-off |
-| ECO disturbance | at most 2,000 cells added, resized or moved, no flop added | not applicable | 430 cells moved or resized before routing; not final | run 015 |
-| Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | not routed | own check |
+| ECO disturbance | at most 2,000 cells added, resized or moved, no flop added | not applicable | 532 cells added, moved or resized in the first stage (trial, run 016); not final | run 016 |
+| Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | no final database | own check |
 | Four-state | no unknown control output after reset | pass, 773 cycles, RTL and netlist | same RTL | own check |
 | Latency | constant, at most 9 cycles | 8 cycles in every bench run | same RTL | bench |
 | Throughput | one crossing per 3 cycles | 3.000 cycles per crossing | same RTL | bench, test=workload |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed | same RTL | sign-off |
 | Size | about 32,000 cells | 35,862 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11) | same netlist | sign-off |
-| Utilization | 46% at floorplan | 46.0% at floorplan | same floorplan | run 003 |
+| Utilization | 46% at floorplan | 46.0% at floorplan (run 014); 45.6% with the narrower notch of run 016 | same floorplan | runs 003, 016 |
 | Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS | not run | sign-off |
 
 The flow's own timing view reads the worst setup and hold within 1 ps of
@@ -121,9 +131,9 @@ four-state run, insertion delay and skew per domain and corner, and for the
 ECO the difference from the base and the pin-side check), and builds the
 hand-off views. With `SIGNOFF_ARGS=--record` it renews runs/signoff.csv,
 whose figures later runs are held to. On 8 threads the base flow takes
-about an hour and its sign-off run about 25 minutes. At present the ECO's
-first stage stops after sixteen routing passes with violations left
-(run 015), so the target fails there after the base's sign-off.
+about an hour and its sign-off run about 25 minutes (run 014; run 016's
+base routed more slowly, see below). The ECO's stages stop with an error
+when the detailed router leaves violations after sixteen passes.
 
     make views
 
@@ -137,24 +147,28 @@ the ECO reach estimate of `make eco-reach` to runs/route.
 
 ## Open items
 
-signoff/pending holds no row of the base. Its one row covers the ECO
-revision, which is not routed. The run records say what was tried.
+signoff/pending holds one row, for the ECO revision, which has no final
+database. The run records say what was tried.
 
-- The pin-move ECO does not route (run 015). Five attempts at the placement
-  of the input cells and the global routing capacity left the detailed
-  router with at least 1,166 violations, most of them Metal2 shorts west of
-  the notch corner. The moved nets must all cross the corridor below the
-  notch, where the base's wires take 714 of 1,258 Metal2 and Metal4 tracks;
-  the ECO would raise that to 85%. Closing it needs a base that keeps about
-  350 tracks free there, a change of the floorplan, and a new base
-  sign-off. Until then `slc_eco` has no routed database, no sign-off run,
-  no hand-off views and no release.
-- The ECO's estimated port reach is -0.031 ns for the small-wheel inputs
-  under the 4.4 ns budget with the pins spread over the whole edge
-  (runs/route/eco_reach.txt); the ECO places them from the corner at a
-  pitch of 0.84 um, which shortens the far pins' wires, but no routed
-  figure exists.
-- Setup margin of the base is +0.017 ns at the slow corner. The buffers on
+- Neither revision of the current commit is signed off. The base's
+  floorplan changed after run 014 (commit `80269c4`) so that the ECO can
+  route; run 016 is its first full run and had not ended its first repair
+  round when this was written. Its placement is harder for the detailed
+  router than run 014's: stage 5_2 needed 20 passes and 58 minutes, and the
+  first repair round's reroute of 840 nets read 7,311 violations after three
+  passes. Its setup before that round was -1.575 ns on sign-off's extraction
+  (run 014: -1.041 ns), on paths inside sector A's match array that the
+  pull into channel A lengthened. Whether the repair rounds close the base
+  again is open.
+- The pin-move ECO is not signed off. On run 014's base it did not route
+  (run 015, five attempts). On run 016's stage 5_2 database its first
+  stage routed the moved nets clean (0 violations after eight passes), but
+  its repair rounds, fill, GDS, sign-off, frozen check and views have not
+  run on a final base.
+- The ECO's small-wheel inputs read +1.154 ns of setup slack at the slow corner and +0.191 ns of hold at the fast corner in the trial of run 016
+  (flow timing view on the first stage's extraction, 4.4 ns budget, base
+  not repaired); no signed-off figure exists.
+- Setup margin of run 014's base was +0.017 ns at the slow corner. The buffers on
   near-limit SRAM outputs add a stage to the read paths, and the detailed
   router does not repeat exactly, so a rebuild can land a few tens of
   picoseconds either side.

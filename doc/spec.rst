@@ -312,8 +312,11 @@ crossed the corridor below the corner as well as the segments. Stage 3_1
 therefore moves every cell of ``u_match_a`` and ``u_window_a`` that lies
 south of the corner, and every placement buffer that drives only such
 cells, into channel A, each to the mean place of its neighbours there,
-nearest first; stage 3_4 legalizes them. Only the segments and the 24
-match outputs then cross below the corner. A placement-level count of the
+nearest first. The mean places bunch them at the foot of channel A, so a
+pulled cell of a 20 um bin that holds more than 75% of its row area then
+moves to the nearest bin within 60 um that has room; stage 3_4 legalizes
+them. Only the segments and the 24 match outputs then cross below the
+corner. A placement-level count of the
 nets that cross the corner's line fell from 687 to 521 in a trial on the
 former floorplan (runs/016-corridor.rst).
 

@@ -187,6 +187,99 @@ proc pull_sector_a_north {} {
     }
     utl::info FLW 236 "[llength $south] cells of sector A pulled into channel A\
         ($alone without a neighbour there)"
+    spread_pulled $south $cx $channel_y
+}
+
+# The mean places bunch the pulled cells at the foot of channel A: run 016
+# read 40 um bins up to 107% of their area there, and its detailed routing
+# needed 20 passes. A pulled cell of a 20 um bin that holds more than 75% of
+# its row area moves to the nearest bin within 60 um that has room, by the
+# offset between the two bins, so that the cells keep their order. (A reach
+# of 400 um drew long wires and cost 0.5 ns of setup at global routing.)
+proc spread_pulled {pulled corner_x channel_y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set step [expr {20 * $dbu}]
+    set fill 0.75
+    set reach 3
+    set core [$block getCoreArea]
+    set x0 [$core xMin]
+    set y0 [$core yMin]
+    set columns [expr {([$core xMax] - $x0) / $step + 1}]
+    set room [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $channel_y || [$box xMin] >= $corner_x} {
+            continue
+        }
+        set by [expr {([$box yMin] - $y0) / $step}]
+        set height [$box dy]
+        set right [expr {min([$box xMax], $corner_x)}]
+        for {set bx [expr {([$box xMin] - $x0) / $step}]} {$bx < $columns} {incr bx} {
+            set low [expr {max([$box xMin], $x0 + $bx * $step)}]
+            set high [expr {min($right, $x0 + ($bx + 1) * $step)}]
+            if {$high <= $low} {
+                break
+            }
+            dict incr room "$bx $by" [expr {round($fill * ($high - $low) * double($height) / 1e6)}]
+        }
+    }
+    set used [dict create]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict incr used "[expr {($x - $x0) / $step}] [expr {($y - $y0) / $step}]" \
+            [expr {round([$master getWidth] * double([$master getHeight]) / 1e6)}]
+    }
+    foreach inst $pulled {
+        lassign [$inst getLocation] x y
+        dict lappend members "[expr {($x - $x0) / $step}] [expr {($y - $y0) / $step}]" $inst
+    }
+    set moved 0
+    dict for {key insts} $members {
+        set cap [expr {[dict exists $room $key] ? [dict get $room $key] : 0}]
+        set load [dict get $used $key]
+        lassign $key bx by
+        foreach inst $insts {
+            if {$load <= $cap} {
+                break
+            }
+            set master [$inst getMaster]
+            set area [expr {round([$master getWidth] * double([$master getHeight]) / 1e6)}]
+            set target ""
+            for {set radius 1} {$radius <= $reach && $target eq ""} {incr radius} {
+                for {set dx -$radius} {$dx <= $radius && $target eq ""} {incr dx} {
+                    set left [expr {$radius - abs($dx)}]
+                    foreach dy [lsort -unique [list $left -$left]] {
+                        set other "[expr {$bx + $dx}] [expr {$by + $dy}]"
+                        if {![dict exists $room $other]} {
+                            continue
+                        }
+                        set other_load [expr {[dict exists $used $other] ? [dict get $used $other] : 0}]
+                        if {$other_load + $area <= [dict get $room $other]} {
+                            set target $other
+                            break
+                        }
+                    }
+                }
+            }
+            if {$target eq ""} {
+                continue
+            }
+            lassign $target tx ty
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + ($tx - $bx) * $step}] [expr {$y + ($ty - $by) * $step}]
+            dict incr used $target $area
+            set load [expr {$load - $area}]
+            dict set used $key $load
+            incr moved
+        }
+    }
+    utl::info FLW 237 "$moved pulled cells spread to bins of 20 um with room within $reach bins"
 }
 
 pull_sector_a_north

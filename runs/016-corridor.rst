@@ -119,11 +119,56 @@ Clean checkout of commit ``521e181``, empty build folder, 8 threads,
   of each on one thread (run 014: 3,293, 638, 553, 16, 0 in 956 s for the
   whole stage).
 
-When this record was written (23:47), the fourth pass of stage 5_3 had
-run for 25 minutes on one thread after reaching 90% with 6,295
-violations. Stages 5_4, 5_5, the final database, the base's sign-off, the
-ECO and its sign-off had not run. The run's folder is kept, so a later
-session can take it up from stage 5_3.
+The fourth pass ended with 5,861 violations at 00:00, about 23 minutes
+after the third. The run was stopped at 00:39 in the fifth pass, when the spread of
+the pulled cells below replaced this placement. Stages 5_4, 5_5, the final
+database, the base's sign-off, the ECO and its sign-off did not run.
+
+Cell area in 40 um bins, placed database (stage 3_4), the fullest bins:
+
+.. code-block:: text
+
+   run 014: 86%, 80%, 77%, 76%, 74% (east part, x 1160 to 1280, y 600 to 880)
+   run 016: 107%, 104%, 97%, 97%, 93% (channel A, x 400 to 520 and
+            840 to 920, y 1160 to 1280)
+
+(A bin reads over 100% where cells that start in it reach into the next.)
+The pulled cells stand at the mean place of their neighbours, so they
+bunch at the foot of channel A beside the window capture registers, and
+legalization packs them there. These crowded bins are the likely cause of
+the slow detailed routing of stages 5_2 and 5_3, but that is not shown:
+the router writes its markers only at the end of a stage, and neither
+marker set of those passes was read.
+
+A trial that then spread the pulled cells of each 20 um bin over 70% of its
+row area to the nearest bin with room, up to 400 um away, lowered the
+fullest placed bin to 93% and gave +0.034 ns of setup at the clock tree,
+but -0.812 ns at global routing: cells moved far from their neighbours
+drove long wires (a buf_1 with 0.263 pF in the worst sector A path). It was
+not taken.
+
+A second trial moved a cell of an over-full bin (75% of its row area) at
+most three bins (60 um) away, by the offset between the bins, so that the
+cells keep their order:
+
+.. code-block:: text
+
+   figure                         run 016    trial, reach 60 um
+   cells moved by the spread      none       617
+   fullest bin, placed            107%       91%
+   fullest bin, clock tree        not read   101%
+   nets across the corner line    513        513 (clock tree)
+   setup WNS at the clock tree    -0.172     -0.049
+   setup WNS, TNS at global route -0.314,    -0.411, -2.466
+                                  -0.841
+   global-route overflow          0          0
+
+Detailed routing of the whole block (stage 5_2) on the trial's database
+then read 18,607, 5,679, 5,299, 111 and 0 violations after five passes in
+about 19 minutes, against 20 passes and 58 minutes in run 016 and 7 passes
+and 14 minutes in run 014. The short spread is therefore in stage 3_1 from
+commit ``cd1c857`` on; its base has not been routed further, and its
+repair rounds have to recover the setup lost at global routing.
 
 5. The moved nets on the new base
 =================================

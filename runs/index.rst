@@ -138,10 +138,10 @@ clock tree and routing exist.
      - 1,166 router markers after eleven passes (attempt 3)
      - not measured
    * - 016-corridor
-     - Base with the narrower notch: first repair round (5_3) not ended when recorded; ECO first stage on its 5_2 database routed clean
+     - Base with the narrower notch: stopped in the first repair round (5_3); ECO first stage on its 5_2 database routed clean; spread trial routed clean in 5 passes
      - -1.575 before 5_3 (sign-off's extraction, flow view)
      - -61.868 before 5_3
      - -0.194 before 5_3
      - 0 at global route
-     - 0 after 5_2 (20 passes); ECO first stage 0 after eight passes; 5_3 reroute 7,311 after three passes
+     - 0 after 5_2 (20 passes); ECO first stage 0 after eight passes; 5_3 reroute 5,861 after four passes
      - 45.6% at floorplan

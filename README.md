@@ -27,11 +27,15 @@ A's match array that it left south of the corner into channel A. The nets
 across the corner's line fell from 687 to 513 at the clock tree, and the
 ECO's first stage, run on the new base's routed database before its repair
 rounds, routed the moved nets with 0 violations after eight passes
-(runs/016-corridor.rst). This base is not signed off: its full run (run
-016, `make signoff` on a clean checkout of `521e181`) had not finished its
-first repair round when this was written, whose detailed routing read
-7,311 violations after three passes. Neither revision of the current
-commit is signed off, and release 1.0 has not been made.
+(runs/016-corridor.rst). That base was not signed off: its full run (run
+016, `make signoff` on a clean checkout of `521e181`) was stopped in its
+first repair round, whose detailed routing read 5,861 violations after
+four passes, because the pulled cells bunched at the foot of channel A.
+Commit `cd1c857` spreads them; on a trial build its detailed routing of the
+whole block was clean after five passes in 19 minutes (run 016 needed 20
+passes and 58 minutes). Its clean full run had only begun when this was
+written. Neither revision of the current commit is signed off, and release
+1.0 has not been made.
 
 ## Targets and results
 
@@ -152,11 +156,15 @@ database. The run records say what was tried.
 
 - Neither revision of the current commit is signed off. The base's
   floorplan changed after run 014 (commit `80269c4`) so that the ECO can
-  route; run 016 is its first full run and had not ended its first repair
-  round when this was written. Its placement is harder for the detailed
-  router than run 014's: stage 5_2 needed 20 passes and 58 minutes, and the
-  first repair round's reroute of 840 nets read 7,311 violations after three
-  passes. Its setup before that round was -1.575 ns on sign-off's extraction
+  route. Its first full run (run 016) routed the block in 20 passes and 58
+  minutes and was stopped after four passes of its first repair round's
+  reroute (5,861 violations), with the pulled cells bunched at the foot of
+  channel A (40 um bins up to 107% of their area against at most 86% in run
+  014). Commit `cd1c857` spreads them within 60 um; a trial routed the whole
+  block clean in five passes, but read -0.411 ns of setup at global routing
+  (run 016: -0.314 ns), which the repair rounds must recover. Whether the
+  base closes on the new floorplan is open until a full run of `cd1c857`
+  ends (runs/016-corridor.rst). Its setup before that round was -1.575 ns on sign-off's extraction
   (run 014: -1.041 ns), on paths inside sector A's match array that the
   pull into channel A lengthened. Whether the repair rounds close the base
   again is open.

@@ -164,20 +164,21 @@ database. The run records say what was tried.
   block clean in five passes, but read -0.411 ns of setup at global routing
   (run 016: -0.314 ns), which the repair rounds must recover. Whether the
   base closes on the new floorplan is open until a full run of `cd1c857`
-  ends (runs/016-corridor.rst). Its setup before that round was -1.575 ns on sign-off's extraction
-  (run 014: -1.041 ns), on paths inside sector A's match array that the
-  pull into channel A lengthened. Whether the repair rounds close the base
-  again is open.
+  ends (runs/016-corridor.rst). Run 016's setup before its first repair
+  round was -1.575 ns on sign-off's extraction (run 014: -1.041 ns), on
+  paths inside sector A's match array that the pull lengthened; that
+  round's repair estimate reached +0.100 ns before its reroute stalled.
 - The pin-move ECO is not signed off. On run 014's base it did not route
   (run 015, five attempts). On run 016's stage 5_2 database its first
   stage routed the moved nets clean (0 violations after eight passes), but
   its repair rounds, fill, GDS, sign-off, frozen check and views have not
   run on a final base.
-- The ECO's small-wheel inputs read +1.154 ns of setup slack at the slow corner and +0.191 ns of hold at the fast corner in the trial of run 016
+- The ECO's small-wheel inputs read +1.154 ns of setup slack at the slow
+  corner and +0.191 ns of hold at the fast corner in the trial of run 016
   (flow timing view on the first stage's extraction, 4.4 ns budget, base
   not repaired); no signed-off figure exists.
-- Setup margin of run 014's base was +0.017 ns at the slow corner. The buffers on
-  near-limit SRAM outputs add a stage to the read paths, and the detailed
+- Setup margin of run 014's base was +0.017 ns at the slow corner. The
+  buffers on near-limit SRAM outputs add a stage to the read paths, and the detailed
   router does not repeat exactly, so a rebuild can land a few tens of
   picoseconds either side.
 - The late-sink move of the clock trim ignores the macros between a sink

@@ -121,7 +121,10 @@ Clean checkout of commit ``521e181``, empty build folder, 8 threads,
 
 The fourth pass ended with 5,861 violations at 00:00, about 23 minutes
 after the third. The run was stopped at 00:39 in the fifth pass, when the spread of
-the pulled cells below replaced this placement. Stages 5_4, 5_5, the final
+the pulled cells below replaced this placement. A clean run of ``cd1c857``
+was started then and had reached global routing when this record was
+closed; it stops with the session, and its finished stages stay in its
+build folder. Stages 5_4, 5_5, the final
 database, the base's sign-off, the ECO and its sign-off did not run.
 
 Cell area in 40 um bins, placed database (stage 3_4), the fullest bins:
@@ -188,7 +191,12 @@ nothing of it is signed off.
   014's base the same script stopped at 1,166 violations after eleven
   passes (runs/015-eco-routing.rst, attempt 3).
 
-Port slack after the first stage, read by the flow's timing view on that
+The same stage on the trial database with the spread of commit
+``cd1c857`` (stage 5_2, clean after five passes): 529 input cells pulled,
+530 cells added, moved or resized, 879 nets routed again, and 6,352, 1,646,
+1,520, 214, 138, 126, 47 and 0 violations after eight passes.
+
+Port slack after the first stage on run 016's database, read by the flow's timing view on that
 stage's extraction, one corner at a time, with the ECO's budgets (sw_*
 4.4 ns, cand_* 4.2 ns):
 

@@ -169,10 +169,10 @@ database. The run records say what was tried.
   paths inside sector A's match array that the pull lengthened; that
   round's repair estimate reached +0.100 ns before its reroute stalled.
 - The pin-move ECO is not signed off. On run 014's base it did not route
-  (run 015, five attempts). On run 016's stage 5_2 database its first
-  stage routed the moved nets clean (0 violations after eight passes), but
-  its repair rounds, fill, GDS, sign-off, frozen check and views have not
-  run on a final base.
+  (run 015, five attempts). On run 016's stage 5_2 database, and on the
+  trial database of `cd1c857`, its first stage routed the moved nets clean
+  (0 violations after eight passes each), but its repair rounds, fill, GDS,
+  sign-off, frozen check and views have not run on a final base.
 - The ECO's small-wheel inputs read +1.154 ns of setup slack at the slow
   corner and +0.191 ns of hold at the fast corner in the trial of run 016
   (flow timing view on the first stage's extraction, 4.4 ns budget, base

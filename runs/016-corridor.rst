@@ -122,9 +122,14 @@ Clean checkout of commit ``521e181``, empty build folder, 8 threads,
 The fourth pass ended with 5,861 violations at 00:00, about 23 minutes
 after the third. The run was stopped at 00:39 in the fifth pass, when the spread of
 the pulled cells below replaced this placement. A clean run of ``cd1c857``
-was started then and had reached global routing when this record was
-closed; it stops with the session, and its finished stages stay in its
-build folder. Stages 5_4, 5_5, the final
+(``make signoff SIGNOFF_ARGS=--record``, 8 threads) was started then. Its
+stage 5_2 routed the block clean after five passes in 932 s (18,599,
+5,693, 5,329, 116, 0). Before its first repair round the setup read -1.667
+ns and TNS -81.1 ns on sign-off's extraction, hold -0.163 ns (run 014:
+-1.041, -24.4 and -0.197); the round's repair estimate reached +0.010 ns
+with four endpoints left, 157 cells added and 196 resized, and its reroute
+of 952 nets was in its first pass when this record was closed. The run
+stops with the session; its finished stages stay in its build folder. Stages 5_4, 5_5, the final
 database, the base's sign-off, the ECO and its sign-off did not run.
 
 Cell area in 40 um bins, placed database (stage 3_4), the fullest bins:

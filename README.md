@@ -33,8 +33,9 @@ first repair round, whose detailed routing read 5,861 violations after
 four passes, because the pulled cells bunched at the foot of channel A.
 Commit `cd1c857` spreads them; on a trial build its detailed routing of the
 whole block was clean after five passes in 19 minutes (run 016 needed 20
-passes and 58 minutes). Its clean full run had only begun when this was
-written. Neither revision of the current commit is signed off, and release
+passes and 58 minutes), and its clean full run routed it clean in five
+passes and 932 s, then began its first repair round from -1.667 ns of
+setup on sign-off's extraction. Neither revision of the current commit is signed off, and release
 1.0 has not been made.
 
 ## Targets and results

@@ -35,8 +35,19 @@ detailed_placement
 
 for {set round 1} {$round <= 4} {incr round} {
     set trial $reports/5_1_trial_${round}_congestion.rpt
+    file delete -force $trial
+    utl::teeStringBegin
     global_route -congestion_iterations 5 -congestion_report_file $trial -allow_congestion
-    set crossing_count [split_crossings $trial]
+    set route_messages [utl::teeStringEnd]
+    # The router writes the report only when the route ends with congestion
+    # (GRT-0115); without it no net runs through a macro.
+    if {[file exists $trial]} {
+        set crossing_count [split_crossings $trial]
+    } elseif {[string match {*GRT-0115*} $route_messages]} {
+        utl::error FLW 53 "trial route $round ended with congestion but wrote no report $trial"
+    } else {
+        set crossing_count 0
+    }
     utl::info FLW 50 "trial route $round: $crossing_count nets through macros, $stack_buffers buffers so far"
     if {$crossing_count == 0} {
         break

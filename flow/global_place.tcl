@@ -282,7 +282,7 @@ proc spread_pulled {pulled corner_x channel_y} {
     utl::info FLW 237 "$moved pulled cells spread to bins of 20 um with room within $reach bins"
 }
 
-pull_sector_a_north
+# pull_sector_a_north (trial without the pull)
 
 estimate_parasitics -placement
 

@@ -202,7 +202,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 # Repair on the routed block's extracted parasitics
 ECO_FILES := flow/route_eco.tcl flow/views.tcl flow/extract.tcl $(COMMON) $(FLOW_SDC)
 .PHONY: route-eco
-route-eco: $(FLOW_BUILD)/5_5_route_eco.odb
+route-eco: $(FLOW_BUILD)/5_7_route_eco.odb
 
 $(STAMPS)/5_3_route_eco: $(FLOW_BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
@@ -212,9 +212,11 @@ $(FLOW_BUILD)/5_3_route_eco.odb: export ECO_OUT := 5_3_route_eco
 $(FLOW_BUILD)/5_3_route_eco.odb: $(STAMPS)/5_3_route_eco
 	$(call run_stage,5_3_route_eco,route_eco)
 
-# Two more rounds, each on the last one's wires: the nets that a round
+# Four more rounds, each on the last one's wires: the nets that a round
 # changes are routed anew, and their extraction differs from its estimate.
-# A round with nothing to repair passes its input on.
+# A round with nothing to repair passes its input on. Three rounds closed
+# run 014 at +0.017 ns; the narrower notch's build read -0.250, -0.190 and
+# -0.159 ns after them (run 017), so two rounds were added.
 $(STAMPS)/5_4_route_eco: $(FLOW_BUILD)/5_3_route_eco.odb FORCE
 	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
@@ -231,6 +233,22 @@ $(FLOW_BUILD)/5_5_route_eco.odb: export ECO_OUT := 5_5_route_eco
 $(FLOW_BUILD)/5_5_route_eco.odb: $(STAMPS)/5_5_route_eco
 	$(call run_stage,5_5_route_eco,route_eco)
 
+$(STAMPS)/5_6_route_eco: $(FLOW_BUILD)/5_5_route_eco.odb FORCE
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(FLOW_BUILD)/5_6_route_eco.odb: export ECO_IN  := 5_5_route_eco
+$(FLOW_BUILD)/5_6_route_eco.odb: export ECO_OUT := 5_6_route_eco
+$(FLOW_BUILD)/5_6_route_eco.odb: $(STAMPS)/5_6_route_eco
+	$(call run_stage,5_6_route_eco,route_eco)
+
+$(STAMPS)/5_7_route_eco: $(FLOW_BUILD)/5_6_route_eco.odb FORCE
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(FLOW_BUILD)/5_7_route_eco.odb: export ECO_IN  := 5_6_route_eco
+$(FLOW_BUILD)/5_7_route_eco.odb: export ECO_OUT := 5_7_route_eco
+$(FLOW_BUILD)/5_7_route_eco.odb: $(STAMPS)/5_7_route_eco
+	$(call run_stage,5_7_route_eco,route_eco)
+
 # ============================================================================
 # Final database and GDS
 # ============================================================================
@@ -238,7 +256,7 @@ $(FLOW_BUILD)/5_5_route_eco.odb: $(STAMPS)/5_5_route_eco
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(STAMPS)/6_final: $(FLOW_BUILD)/5_5_route_eco.odb FORCE
+$(STAMPS)/6_final: $(FLOW_BUILD)/5_7_route_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/views.tcl flow/extract.tcl $(COMMON) $(FLOW_SDC)
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final

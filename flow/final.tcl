@@ -5,7 +5,7 @@ source [file dirname [info script]]/common.tcl
 
 set corners {slow fast}
 set ::clock_tree_built 1
-load_stage 5_5_route_eco.odb $flow_sdc $corners
+load_stage 5_7_route_eco.odb $flow_sdc $corners
 
 # ----------------------------------------------------------------------------
 # Final utilization

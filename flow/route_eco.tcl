@@ -16,6 +16,22 @@ set out_stage $::env(ECO_OUT)
 set ::clock_tree_built 1
 load_routed_stage $in_stage.odb $flow_sdc
 set_routing_capacity
+# The repair sizes the nets it changes by the placement estimate. On 455
+# routed nets of run 017 sign-off's extraction read 1.17 times the wire
+# capacitance of that estimate at the slow corner, 1.12 of it sign-off's
+# corner scale; and a pin swap, which changes no wire, drops a net's
+# extracted parasitics for the estimate. Rounds that repaired to +0.10 ns
+# therefore read -0.16 to -0.21 ns once routed. The estimate's wire
+# capacitance is scaled per corner as sign-off scales the extraction, and
+# the repair below swaps no pins.
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} \
+        [exec cat $::platform/setRC.tcl] -> wire_r wire_c]} {
+    utl::error FLW 239 "no signal wire RC in $::platform/setRC.tcl"
+}
+foreach corner {slow typ fast} {
+    set_wire_rc -corner $corner -signal -resistance $wire_r \
+        -capacitance [expr {$wire_c * [dict get $::parasitic_scale $corner]}]
+}
 # Nets that the repair creates or changes have no extracted parasitics. The
 # placement estimate is made first so that the repair estimates those nets
 # again as it changes them; the extraction then replaces it on every net it
@@ -311,7 +327,7 @@ utl::info FLW 118 "$cap_buffers drivers over their slew or capacitance limit buf
 # The nets that a round changes are routed anew and read worse once
 # extracted than their placement estimate: rounds that repaired to +0.05 ns
 # read -0.286 and -0.114 ns after routing (run 007). The margin is 0.1 ns.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
 
 # ----------------------------------------------------------------------------
 # Hold

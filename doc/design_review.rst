@@ -85,8 +85,8 @@ named by their plusargs (see tb/README.rst).
    * - LR-1
      - The pin-move revision's 349 small-wheel nets all cross the corridor below the notch's corner, where the base's wires already took 714 of 1,258 Metal2 and Metal4 tracks; five routing attempts of the ECO failed (runs/015-eco-routing.rst)
      - Serious
-     - The notch is as narrow as the base's small-wheel pin row allows, which widens the corridor, and sector A's match array is placed wholly in channel A, so that only its segments and outputs cross the corner's line.
-     - Run 016: crossing count at placement, ECO routing and sign-off of both revisions (runs/016-corridor.rst)
+     - The notch is as narrow as the base's small-wheel pin row allows, which widens the corridor by 134 tracks. Placing sector A's match array wholly in channel A (run 016) cost the base 1.2 ns of setup and was left out (run 017).
+     - Runs 016 and 017: crossing count at the clock tree, the ECO's first stage on the base's routed database (clean), sign-off of both revisions still open (runs/017-repair-rounds.rst)
    * - SR-1
      - The asynchronously set core-down flag reaches the AHB state and response flops, which can disagree and hang the bus
      - Serious

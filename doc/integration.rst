@@ -21,7 +21,7 @@ The outline is an L with a bounding box of 2173.44 x 1810.62 um. The notch of
 1049.76 x 903.42 um at the north-east corner is left for the small-wheel link
 receiver, and its concave corner is at (1123.68, 907.20). Coordinates are in
 um from the south-west corner of the die. This is the current floorplan
-(run 016). The last signed-off base, run 014, had a notch of 1081.92 x
+(runs 016 and 017). The last signed-off base, run 014, had a notch of 1081.92 x
 903.42 um with its corner at (1091.52, 907.20); its figures below are
 marked as such.
 
@@ -34,13 +34,14 @@ top level's revised floorplan, in which the receiver's ports face west. The
 ECO revision has no final database yet. On run 014's base its moved
 nets did not route, because every one of them crosses the corridor below
 the notch, where the base's wires took 714 of the 1,258 Metal2 and Metal4
-tracks (runs/015-eco-routing.rst). The base was changed for it (run 016):
-the notch is narrower, which widens that corridor, and sector A's match
-array lies wholly north of the corner, so fewer base wires cross. On the
-new base's routed database, before its repair rounds, the ECO's first
-stage routed the moved nets clean. The new base is not signed off yet, so
-neither revision of the current floorplan is. The
-differences between the revisions are given below.
+tracks (runs/015-eco-routing.rst). The base was changed for it: the notch
+is narrower, which widens that corridor by 134 tracks. A second change,
+which moved part of sector A's match array north of the corner (run 016),
+cost the base 1.2 ns of setup and was left out again (run 017). On the
+routed database of the base with the narrower notch alone, before its
+repair rounds, the ECO's first stage routed the moved nets clean. The new
+base is not signed off yet, so neither revision of the current floorplan
+is. The differences between the revisions are given below.
 
 .. list-table:: Differences between the revisions
    :header-rows: 1
@@ -60,10 +61,10 @@ differences between the revisions are given below.
      - 4.2 ns
    * - Standard cells added, resized or moved against the base
      - None
-     - Not measured on a final database (limit 2,000); 532 in the first stage of the trial of run 016
+     - Not measured on a final database (limit 2,000); 450 in the first stage on the stage 5_2 database of the current base, 487 on a trial final database (run 017)
    * - Sign-off
-     - Run 014, SIGNOFF PASS (commit bfcc538, former floorplan); the current floorplan is not signed off (run 016)
-     - Not signed off, since it has no final database (runs/016-corridor.rst)
+     - Run 014, SIGNOFF PASS (commit bfcc538, former floorplan); the current floorplan is not signed off (run 017)
+     - Not signed off, since it has no final database (runs/017-repair-rounds.rst)
 
 Everything else is to be identical in both revisions: the function (the
 ECO must be proved equivalent to the frozen RTL), the eight macros and their

@@ -305,20 +305,17 @@ cells may fill at most 30% of it. The small-wheel corner, between the
 corridor and the halo of u_pt_a0, is left free for the small-wheel port
 registers.
 
-Sector A's match array and window capture belong in channel A. Global
-placement left part of them south of the notch's corner, beside the rank
-(the pass registers and the best-segment logic), so that the pass bits
-crossed the corridor below the corner as well as the segments. Stage 3_1
-therefore moves every cell of ``u_match_a`` and ``u_window_a`` that lies
-south of the corner, and every placement buffer that drives only such
-cells, into channel A, each to the mean place of its neighbours there,
-nearest first. The mean places bunch them at the foot of channel A, so a
-pulled cell of a 20 um bin that holds more than 75% of its row area then
-moves to the nearest bin within 60 um that has room; stage 3_4 legalizes
-them. Only the segments and the 24 match outputs then cross below the
-corner. A placement-level count of the
-nets that cross the corner's line fell from 687 to 521 in a trial on the
-former floorplan (runs/016-corridor.rst).
+Global placement leaves part of sector A's match array south of the
+notch's corner, beside the rank: the pass registers and the best-segment
+logic, about 1,140 cells in the corridor and the east part. Its pass bits
+then cross the corner's line as well as the segments. Moving those cells
+into channel A (runs 016 and 017) freed the line further, but it strung the
+best-segment logic out along the foot of channel A and cost the base 1.2
+ns of setup after routing, so it was left out again (commit ``753a9fa``).
+The narrower notch alone leaves the pin-move revision its room: 612 nets
+cross the line at the clock tree against 686 in run 014, on 134 more
+Metal2 and Metal4 tracks, and the ECO's first stage routed the moved nets
+clean on that base (runs/017-repair-rounds.rst).
 
 6.3 Pins
 --------

@@ -11,6 +11,17 @@ set out_stage $::env(ECO_OUT)
 set ::clock_tree_built 1
 load_routed_stage $in_stage.odb $flow_sdc
 set_eco_routing_capacity
+# As in the base's repair rounds (flow/route_eco.tcl): the estimate's wire
+# capacitance is scaled per corner as sign-off scales the extraction, and
+# the repair swaps no pins.
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} \
+        [exec cat $::platform/setRC.tcl] -> wire_r wire_c]} {
+    utl::error FLW 241 "no signal wire RC in $::platform/setRC.tcl"
+}
+foreach corner {slow typ fast} {
+    set_wire_rc -corner $corner -signal -resistance $wire_r \
+        -capacitance [expr {$wire_c * [dict get $::parasitic_scale $corner]}]
+}
 # New nets get the placement estimate; the extraction replaces it on every
 # net that it covers.
 estimate_parasitics -placement
@@ -74,23 +85,39 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && [llength $drivers] == 0 && $antenna
 # ----------------------------------------------------------------------------
 set before [cell_snapshot $block]
 global_route -start_incremental
-freeze_outside $block $tree_nets $tree_insts
 
 # repair_design judges a net by its placement estimate, so a driver that
 # only the extracted wire puts over a limit gets an sg13g2_buf_8 beside its
-# pin, which takes over all its loads.
+# pin, which takes over all its loads. Its loads include the frozen port
+# registers, whose pins insert_buffer does not reconnect once they are
+# frozen (ODB-1211, RSZ-3006 on a trial base), so these buffers go in
+# before the freeze, and they and their nets stay open to the repair.
 set drive_buffers 0
 foreach name $drivers {
     set pin [get_pins $name]
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     incr drive_buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    # insert_buffer adds a number to the names it is given, and returns
+    # the new instance.
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_drive_buffer_${out_stage}_$drive_buffers -net_name eco_drive_net_${out_stage}_$drive_buffers
+        -buffer_name eco_drive_buffer_${out_stage}_$drive_buffers \
+        -net_name eco_drive_net_${out_stage}_$drive_buffers]
+    if {$buffer eq ""} {
+        utl::error FLW 240 "insert_buffer made no buffer on $name"
+    }
+    set buffer_inst [sta::sta_to_db_inst $buffer]
+    lappend tree_insts [$buffer_inst getName]
+    foreach iterm [$buffer_inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend tree_nets [$iterm getNet]
+        }
+    }
 }
+freeze_outside $block $tree_nets $tree_insts
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -skip_buffer_removal
 thaw $block
 legalize_changed $block $before

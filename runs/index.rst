@@ -145,3 +145,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0 after 5_2 (20 passes); ECO first stage 0 after eight passes; 5_3 reroute 5,861 after four passes
      - 45.6% at floorplan
+   * - 017-repair-rounds
+     - Pulled base: first repair round -1.180 ns, second stopped; notch-only base to five rounds, its final database signed off by hand except slack; corrected repair estimate by hand from round four
+     - -1.180 after 5_3 (pulled); -0.206 after 5_7 (notch only, former estimate); +0.103 two rounds of the corrected estimate from 5_6
+     - -13.941 (pulled); -0.273; 0
+     - +0.009; +0.051; +0.052
+     - 0 at global route
+     - 0 after each round's routing; ECO first stage 0 after eleven passes (notch-only 5_2)
+     - 45.6% at floorplan

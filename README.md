@@ -20,23 +20,23 @@ in the table below are from that run.
 
 The pin-move ECO could not be routed on that base (run 015): all 349 moved
 nets cross the corridor below the notch, where the base's wires took 714 of
-1,258 Metal2 and Metal4 tracks. Commit `80269c4` therefore changed the base:
-the notch is as narrow as the base's small-wheel pin row allows, which
-widens that corridor by 32 um, and global placement moves the part of sector
-A's match array that it left south of the corner into channel A. The nets
-across the corner's line fell from 687 to 513 at the clock tree, and the
-ECO's first stage, run on the new base's routed database before its repair
-rounds, routed the moved nets with 0 violations after eight passes
-(runs/016-corridor.rst). That base was not signed off: its full run (run
-016, `make signoff` on a clean checkout of `521e181`) was stopped in its
-first repair round, whose detailed routing read 5,861 violations after
-four passes, because the pulled cells bunched at the foot of channel A.
-Commit `cd1c857` spreads them; on a trial build its detailed routing of the
-whole block was clean after five passes in 19 minutes (run 016 needed 20
-passes and 58 minutes), and its clean full run routed it clean in five
-passes and 932 s, then began its first repair round from -1.667 ns of
-setup on sign-off's extraction. Neither revision of the current commit is signed off, and release
-1.0 has not been made.
+1,258 Metal2 and Metal4 tracks. Commit `80269c4` therefore narrowed the
+notch as far as the base's small-wheel pin row allows, which widens that
+corridor by 32 um (134 tracks), and pulled the part of sector A's match
+array that global placement leaves south of the corner into channel A. The
+pull strung sector A's best-segment logic out over 470 um of channel A: the
+base read -1.667 ns of setup before its first repair round and -1.180 ns
+after it, and that round's reroute took 2 h 26 min (run 017, a clean run of
+`cd1c857`). Commit `753a9fa` leaves the pull out and keeps the narrower
+notch. On that base the ECO's first stage routed the moved nets clean (0
+violations after eleven passes on its stage 5_2 database), and global
+routing read +0.016 ns of setup. Its repair rounds stalled between -0.159
+and -0.206 ns, because the repair's placement estimate read less wire
+capacitance than sign-off's extraction; with the estimate scaled as
+sign-off scales the extraction and no pin swaps (commit `1f37c32`), two
+rounds from the fourth round's database read -0.033 and then +0.103 ns
+(runs/017-repair-rounds.rst). Neither revision of the current commit is
+signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -44,8 +44,8 @@ Figures of the base are from run 014 (commit `bfcc538`, the former
 floorplan), read from sign-off's report and runs/signoff.csv; the own checks
 are from the same build. Timing is sign-off's, at its three corners with its
 own extraction. The ECO revision has no final database, so none of its
-figures is signed off; the ECO column gives the trial of run 016 where one
-exists.
+figures is signed off; the ECO column gives the trials of runs 016 and 017
+where one exists.
 
 | Target | Requirement | slc (run 014, former floorplan) | slc_eco | Source |
 |---|---|---|---|---|
@@ -58,12 +58,12 @@ exists.
 | Skew, core_clk | at most 0.6 ns | 0.438 ns slow, 0.238 ns fast | no final database | own check, extracted |
 | Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.567 ns, 0.023 ns slow; 0.238 ns, 0.011 ns fast | no final database | own check, extracted |
 | Slew, capacitance, fanout | Liberty limits | no pin over a limit | no final database | sign-off |
-| Routing, DRC, LVS | no overflow, no DRC, LVS clean | overflow 0 at global route; 0 router markers, 0 DRC, LVS clean | moved nets: 0 router markers after eight passes on run 016's stage 5_2 database (trial); 1,166 on run 014's base (run 015) | sign-off, runs 015 and 016 |
+| Routing, DRC, LVS | no overflow, no DRC, LVS clean | overflow 0 at global route; 0 router markers, 0 DRC, LVS clean | moved nets: 0 router markers after eleven passes on the stage 5_2 database of the notch-only base (run 017) and after sixteen on its final database (trial); 1,166 on run 014's base (run 015) | sign-off, runs 015 to 017 |
 | Antennas | none | none | no final database | sign-off |
 | Static IR drop | 3% per rail, fed at the TopMetal1 pins | 18.0 mV (1.50%) on the worse rail | no final database | sign-off |
 | Power | workload stream | 64.2 mW | no final database | sign-off |
 | Die area | at most 3,940,000 um2 | 3,935,274 um2 | same outline | sign-off |
-| ECO disturbance | at most 2,000 cells added, resized or moved, no flop added | not applicable | 532 cells added, moved or resized in the first stage (trial, run 016); not final | run 016 |
+| ECO disturbance | at most 2,000 cells added, resized or moved, no flop added | not applicable | first stage: 450 cells added, moved or resized on the notch-only base's stage 5_2 database, 487 on its final database (trials, run 017); not final | run 017 |
 | Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | no final database | own check |
 | Four-state | no unknown control output after reset | pass, 773 cycles, RTL and netlist | same RTL | own check |
 | Latency | constant, at most 9 cycles | 8 cycles in every bench run | same RTL | bench |
@@ -127,8 +127,8 @@ redone only when the content of its inputs changes.
     make signoff
 
 rebuilds every stage of the base from synthesis to the GDS
-(build/flow/6_final.gds), repairing the routed block in up to three rounds
-on the parasitics that sign-off extracts (stages 5_3 to 5_5). It then runs
+(build/flow/6_final.gds), repairing the routed block in up to five rounds
+on the parasitics that sign-off extracts (stages 5_3 to 5_7). It then runs
 `signoff run signoff/slc.toml` while `make eco` builds the ECO in build/eco
 on a copy of the base's final database, signs off the ECO with
 `signoff/slc_eco.toml`, runs the own checks on both revisions (scan shift,
@@ -136,8 +136,8 @@ four-state run, insertion delay and skew per domain and corner, and for the
 ECO the difference from the base and the pin-side check), and builds the
 hand-off views. With `SIGNOFF_ARGS=--record` it renews runs/signoff.csv,
 whose figures later runs are held to. On 8 threads the base flow takes
-about an hour and its sign-off run about 25 minutes (run 014; run 016's
-base routed more slowly, see below). The ECO's stages stop with an error
+about an hour and its sign-off run about 25 minutes (run 014; the pulled
+base of runs 016 and 017 routed much more slowly). The ECO's stages stop with an error
 when the detailed router leaves violations after sixteen passes.
 
     make views
@@ -155,29 +155,26 @@ the ECO reach estimate of `make eco-reach` to runs/route.
 signoff/pending holds one row, for the ECO revision, which has no final
 database. The run records say what was tried.
 
-- Neither revision of the current commit is signed off. The base's
-  floorplan changed after run 014 (commit `80269c4`) so that the ECO can
-  route. Its first full run (run 016) routed the block in 20 passes and 58
-  minutes and was stopped after four passes of its first repair round's
-  reroute (5,861 violations), with the pulled cells bunched at the foot of
-  channel A (40 um bins up to 107% of their area against at most 86% in run
-  014). Commit `cd1c857` spreads them within 60 um; a trial routed the whole
-  block clean in five passes, but read -0.411 ns of setup at global routing
-  (run 016: -0.314 ns), which the repair rounds must recover. Whether the
-  base closes on the new floorplan is open until a full run of `cd1c857`
-  ends (runs/016-corridor.rst). Run 016's setup before its first repair
-  round was -1.575 ns on sign-off's extraction (run 014: -1.041 ns), on
-  paths inside sector A's match array that the pull lengthened; that
-  round's repair estimate reached +0.100 ns before its reroute stalled.
-- The pin-move ECO is not signed off. On run 014's base it did not route
-  (run 015, five attempts). On run 016's stage 5_2 database, and on the
-  trial database of `cd1c857`, its first stage routed the moved nets clean
-  (0 violations after eight passes each), but its repair rounds, fill, GDS,
-  sign-off, frozen check and views have not run on a final base.
+- Neither revision of the current commit is signed off. The current base
+  (narrower notch, no pull, five repair rounds with the corrected estimate)
+  has not had a full run: its rounds were being rebuilt from the stage 5_2
+  database of the notch-only build when this was written (run 017). The
+  same build's final database after five rounds of the former script
+  (-0.206 ns) passed every sign-off check but slack, run by hand
+  (runs/017-repair-rounds.rst, section 7).
+- flow/global_place.tcl still defines the pull's procedures; the call is
+  left out, and they go with the next change of that stage.
+- The pin-move ECO is not signed off. On the notch-only base its first
+  stage routes the moved nets clean, but on that base's final database the
+  stage left a base path of sector A's match array at -0.533 ns of setup
+  (+0.002 ns on the base): after the stage's routing its nets read more
+  capacitance (0.035 to 0.054 pF on one), and the ECO's repair, confined to
+  the small-wheel trees, may not touch them. Its repair rounds, fill, GDS, sign-off, frozen check and views
+  have not run on a final base (run 017, section 8).
 - The ECO's small-wheel inputs read +1.154 ns of setup slack at the slow
   corner and +0.191 ns of hold at the fast corner in the trial of run 016
-  (flow timing view on the first stage's extraction, 4.4 ns budget, base
-  not repaired); no signed-off figure exists.
+  (flow timing view on the first stage's extraction, 4.4 ns budget, pulled
+  base, not repaired); no signed-off figure exists.
 - Setup margin of run 014's base was +0.017 ns at the slow corner. The
   buffers on near-limit SRAM outputs add a stage to the read paths, and the detailed
   router does not repeat exactly, so a rebuild can land a few tens of

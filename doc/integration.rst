@@ -40,8 +40,8 @@ which moved part of sector A's match array north of the corner (run 016),
 cost the base 1.2 ns of setup and was left out again (run 017). On the
 routed database of the base with the narrower notch alone, before its
 repair rounds, the ECO's first stage routed the moved nets clean. The new
-base is not signed off yet, so neither revision of the current floorplan
-is. The differences between the revisions are given below.
+base is signed off (run 017, though not from one clean run); the ECO
+revision is not. The differences between the revisions are given below.
 
 .. list-table:: Differences between the revisions
    :header-rows: 1
@@ -63,7 +63,7 @@ is. The differences between the revisions are given below.
      - None
      - Not measured on a final database (limit 2,000); 450 in the first stage on the stage 5_2 database of the current base, 487 on a trial final database (run 017)
    * - Sign-off
-     - Run 014, SIGNOFF PASS (commit bfcc538, former floorplan); the current floorplan is not signed off (run 017)
+     - Run 017, SIGNOFF PASS (commit ebd5e9b, current floorplan; not one clean run); run 014 on the former floorplan
      - Not signed off, since it has no final database (runs/017-repair-rounds.rst)
 
 Everything else is to be identical in both revisions: the function (the

@@ -214,9 +214,11 @@ Coordinates are in um from the south-west corner of the die. The outline,
 macros, channels and pins below are those of the current floorplan, with
 the notch narrowed to the small-wheel pin row (run 016). The routed
 figures (cell counts, power grid drop, clock trees) are those of run 014,
-the last signed-off base, whose notch was half the box wide (1081.92 um,
-corner at (1091.52, 907.20) on the die); the current floorplan has no
-signed-off layout yet.
+whose notch was half the box wide (1081.92 um, corner at (1091.52, 907.20)
+on the die). The current floorplan's base was signed off in run 017
+(setup +0.067 ns, IR drop 19.1 mV or 1.59%, core_clk 1.911 to 2.404 ns at
+the slow corner; runs/017-repair-rounds.rst); its tables here are not yet
+brought to that run.
 
 6.1 Outline
 -----------

@@ -255,3 +255,47 @@ flow/global_place.tcl, their call left out, so that the stage's content,
 and with it the stamps of the notch-only build, stayed as built; for the
 same reason the scaling of the estimate is written out in both
 flow/route_eco.tcl and eco/repair.tcl instead of once in flow/views.tcl.
+
+10. Sign-off of the current base
+================================
+
+The notch-only build's rounds with the corrected estimate, from its stage
+5_2 database, 8 threads:
+
+.. code-block:: text
+
+   round   cells                       nets rerouted   setup     TNS      hold
+   5_3     (repair +0.101 estimate)    not read        -0.030    -0.030   -0.074
+   5_4     28 added, 58 resized        160             +0.067    0        +0.050
+   5_5 to 5_7: nothing to repair, input passed on
+
+Its checkout was then brought to commit ``ebd5e9b``, whose inputs of every
+base stage equal those the build used, and ``make signoff THREADS=6
+SIGNOFF_ARGS=--record`` (started 06:32) rebuilt no stage before the GDS,
+wrote the pin order, and ran the base's sign-off while the ECO's first
+stage ran:
+
+.. code-block:: text
+
+   SIGNOFF PASS slc: 29 passed; not applicable: lock, frozen, levels,
+   faults, record (runs/route/signoff.txt)
+   setup func   +0.067 slow, +2.524 typ, +3.336 fast
+   setup shift  +3.168 slow, +5.128 typ, +6.253 fast
+   hold         +0.207 slow, +0.117 typ, +0.052 fast (both modes)
+   ports        sw_* +1.374 setup slow, +0.052 hold fast;
+                cand_* +3.573 setup slow, +0.391 hold fast
+   IR drop      19.1 mV (1.59%); power 63.3 mW; 46,316 placed cells,
+                603,116 um2 of cells; 0 DRC, LVS clean
+
+The own checks on the same database (``make check-scan check-four-state
+check-clock``, 4 threads) passed: eight chains shift (386 to 387 core
+flops, 137 hclk), four-state 773 cycles on RTL and netlist with no unknown
+output, core_clk 1.911 to 2.404 ns (skew 0.493) slow and 0.840 to 1.064 ns
+(0.224) fast, hclk 0.578 to 0.592 and 0.237 to 0.248 ns
+(runs/route/clock_tree.txt). ``make publish-route`` renewed the pictures
+and excerpts in runs/route.
+
+This is not one clean ``make signoff`` run: the build was made by several
+invocations while the flow changed, in one folder started empty. The ECO's
+first stage on this base was in its thirteenth routing pass (62
+violations) when the session closed, and was stopped with it.

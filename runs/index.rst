@@ -146,10 +146,10 @@ clock tree and routing exist.
      - 0 after 5_2 (20 passes); ECO first stage 0 after eight passes; 5_3 reroute 5,861 after four passes
      - 45.6% at floorplan
    * - 017-repair-rounds
-     - Pulled base: first repair round -1.180 ns, second stopped; notch-only base to five rounds, its final database signed off by hand except slack; corrected repair estimate by hand from round four
-     - -1.180 after 5_3 (pulled); -0.206 after 5_7 (notch only, former estimate); +0.103 two rounds of the corrected estimate from 5_6
-     - -13.941 (pulled); -0.273; 0
-     - +0.009; +0.051; +0.052
+     - Pull left out, repair estimate corrected: base GDS and SIGNOFF PASS (not one clean run); ECO first stage on it not finished
+     - +0.067 (sign-off, slow); pulled base -1.180 after its first round
+     - 0
+     - +0.052 (sign-off, fast)
      - 0 at global route
-     - 0 after each round's routing; ECO first stage 0 after eleven passes (notch-only 5_2)
+     - 0 (router's checker and the kit's deck)
      - 45.6% at floorplan

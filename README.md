@@ -9,59 +9,65 @@ overlap, and sends the four highest candidates to the central-trigger
 serializer 8 cycles after the big-wheel strobe. A 32-bit AHB-Lite slave on the
 50 MHz fabric clock loads the tables and holds the configuration and counters.
 
-![Routed layout of run 014 (former floorplan)](runs/route/layout.png)
+![Routed layout of run 017 (current floorplan)](runs/route/layout.png)
 
-The base revision `slc` was last signed off at commit `bfcc538` (run 014):
-`make gds` and `signoff run signoff/slc.toml --record` on a clean checkout
-with an empty build folder on 8 threads ended SIGNOFF PASS with 29 checks
-passed, and the own checks (scan shift, four-state, clock trees) passed on
-the same build (runs/014-signoff.rst, runs/route/signoff.txt). The figures
-in the table below are from that run.
+The base revision `slc` of the current floorplan (commit `ebd5e9b`) ends
+SIGNOFF PASS with 29 checks passed (run 017, runs/route/signoff.txt), and
+the own checks (scan shift through all eight chains, the four-state run on
+RTL and netlist, insertion delay and skew per domain at the slow and fast
+corners) pass on the same database. The build started on an empty build
+folder at 04:05 and was made by several make invocations while the flow
+changed (the pull left out, two repair rounds added, the repair's estimate
+corrected); each stage is stamped by the content of its inputs, and
+`make signoff THREADS=6 SIGNOFF_ARGS=--record` on a checkout of `ebd5e9b`
+then rebuilt none of them before the GDS, so every stage is that commit's.
+It is not one clean `make signoff` run, which release 1.0 needs.
 
-The pin-move ECO could not be routed on that base (run 015): all 349 moved
-nets cross the corridor below the notch, where the base's wires took 714 of
-1,258 Metal2 and Metal4 tracks. Commit `80269c4` therefore narrowed the
-notch as far as the base's small-wheel pin row allows, which widens that
-corridor by 32 um (134 tracks), and pulled the part of sector A's match
-array that global placement leaves south of the corner into channel A. The
-pull strung sector A's best-segment logic out over 470 um of channel A: the
-base read -1.667 ns of setup before its first repair round and -1.180 ns
-after it, and that round's reroute took 2 h 26 min (run 017, a clean run of
-`cd1c857`). Commit `753a9fa` leaves the pull out and keeps the narrower
-notch. On that base the ECO's first stage routed the moved nets clean (0
-violations after eleven passes on its stage 5_2 database), and global
-routing read +0.016 ns of setup. Its repair rounds stalled between -0.159
-and -0.206 ns, because the repair's placement estimate read less wire
-capacitance than sign-off's extraction; with the estimate scaled as
-sign-off scales the extraction and no pin swaps (commit `1f37c32`), two
-rounds from the fourth round's database read -0.033 and then +0.103 ns
-(runs/017-repair-rounds.rst). Neither revision of the current commit is
-signed off, and release 1.0 has not been made.
+The pin-move ECO `slc_eco` is not signed off: its first stage on that base
+was in its thirteenth routing pass (62 violations) when the session closed,
+and on a trial final base the stage left a base path at -0.533 ns that the
+ECO's repair may not touch (runs/017-repair-rounds.rst). Release 1.0 has
+not been made.
+
+How the current floorplan came about: the ECO could not be routed on run
+014's base (run 015), because all 349 moved nets cross the corridor below
+the notch, where the base's wires took 714 of 1,258 Metal2 and Metal4
+tracks. Commit `80269c4` narrowed the notch as far as the base's
+small-wheel pin row allows (134 more tracks) and pulled the part of sector
+A's match array that global placement leaves south of the corner into
+channel A. The pull strung the best-segment logic out over 470 um; that
+base read -1.180 ns after its first repair round (runs 016, 017), so
+commit `753a9fa` leaves the pull out and keeps the notch. The repair rounds
+then stalled near -0.2 ns, because the repair's placement estimate read
+less wire capacitance than sign-off's extraction; commit `1f37c32` scales
+it as sign-off scales the extraction and stops pin swaps, and the rounds
+closed at +0.067 ns after the second.
 
 ## Targets and results
 
-Figures of the base are from run 014 (commit `bfcc538`, the former
-floorplan), read from sign-off's report and runs/signoff.csv; the own checks
-are from the same build. Timing is sign-off's, at its three corners with its
-own extraction. The ECO revision has no final database, so none of its
-figures is signed off; the ECO column gives the trials of runs 016 and 017
-where one exists.
+Figures of the base are from run 017 (commit `ebd5e9b`, current
+floorplan), read from sign-off's report and runs/signoff.csv; the own
+checks are from the same database. Timing is sign-off's, at its three
+corners with its own extraction. The ECO revision has no final database, so
+none of its figures is signed off; the ECO column gives the trials of runs
+016 and 017 where one exists. Run 014's figures (former floorplan) are in
+runs/014-signoff.rst.
 
-| Target | Requirement | slc (run 014, former floorplan) | slc_eco | Source |
+| Target | Requirement | slc (run 017) | slc_eco | Source |
 |---|---|---|---|---|
-| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.017 ns slow, +2.163 ns typical, +3.145 ns fast | no final database | sign-off |
-| Setup, shift | 40 ns | +3.754 ns slow | no final database | sign-off |
-| Hold | every corner and mode | +0.052 ns fast, +0.105 ns typical, +0.194 ns slow (both modes) | no final database | sign-off |
+| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.067 ns slow, +2.524 ns typical, +3.336 ns fast | no final database | sign-off |
+| Setup, shift | 40 ns | +3.168 ns slow, +5.128 ns typical, +6.253 ns fast | no final database | sign-off |
+| Hold | every corner and mode | +0.052 ns fast, +0.117 ns typical, +0.207 ns slow (both modes) | no final database | sign-off |
 | TNS | 0 | 0 at every corner and mode | no final database | sign-off |
-| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | sw_* +1.615 ns, cand_* +3.656 ns setup at the slow corner | trial on run 016's stage 5_2 database: sw_* +1.154 ns setup, +0.191 ns hold (worst corners); cand_* +3.120 ns setup | sign-off, flow trial |
-| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 2.387 ns slow, 1.086 ns fast | no final database | own check, extracted |
-| Skew, core_clk | at most 0.6 ns | 0.438 ns slow, 0.238 ns fast | no final database | own check, extracted |
-| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.567 ns, 0.023 ns slow; 0.238 ns, 0.011 ns fast | no final database | own check, extracted |
+| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | sw_* +1.374 ns setup slow, +0.052 ns hold fast; cand_* +3.573 ns setup slow, +0.391 ns hold fast | trial on run 016's stage 5_2 database (pulled base): sw_* +1.154 ns setup, +0.191 ns hold (worst corners); cand_* +3.120 ns setup | sign-off, flow trial |
+| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 2.404 ns slow, 1.064 ns fast | no final database | own check, extracted |
+| Skew, core_clk | at most 0.6 ns | 0.493 ns slow, 0.224 ns fast | no final database | own check, extracted |
+| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.592 ns, 0.015 ns slow; 0.248 ns, 0.011 ns fast | no final database | own check, extracted |
 | Slew, capacitance, fanout | Liberty limits | no pin over a limit | no final database | sign-off |
 | Routing, DRC, LVS | no overflow, no DRC, LVS clean | overflow 0 at global route; 0 router markers, 0 DRC, LVS clean | moved nets: 0 router markers after eleven passes on the stage 5_2 database of the notch-only base (run 017) and after sixteen on its final database (trial); 1,166 on run 014's base (run 015) | sign-off, runs 015 to 017 |
 | Antennas | none | none | no final database | sign-off |
-| Static IR drop | 3% per rail, fed at the TopMetal1 pins | 18.0 mV (1.50%) on the worse rail | no final database | sign-off |
-| Power | workload stream | 64.2 mW | no final database | sign-off |
+| Static IR drop | 3% per rail, fed at the TopMetal1 pins | 19.1 mV (1.59%) on the worse rail | no final database | sign-off |
+| Power | workload stream | 63.3 mW | no final database | sign-off |
 | Die area | at most 3,940,000 um2 | 3,935,274 um2 | same outline | sign-off |
 | ECO disturbance | at most 2,000 cells added, resized or moved, no flop added | not applicable | first stage: 450 cells added, moved or resized on the notch-only base's stage 5_2 database, 487 on its final database (trials, run 017); not final | run 017 |
 | Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | no final database | own check |
@@ -70,8 +76,8 @@ where one exists.
 | Throughput | one crossing per 3 cycles | 3.000 cycles per crossing | same RTL | bench, test=workload |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed | same RTL | sign-off |
 | Size | about 32,000 cells | 35,862 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11) | same netlist | sign-off |
-| Utilization | 46% at floorplan | 46.0% at floorplan (run 014); 45.6% with the narrower notch of run 016 | same floorplan | runs 003, 016 |
-| Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS | not run | sign-off |
+| Utilization | 46% at floorplan | 45.6% at floorplan (narrower notch); 46.0% in run 014 | same floorplan | runs 003, 016 |
+| Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS, 29 checks (run 017; not one clean `make signoff`) | not run | sign-off |
 
 The flow's own timing view reads the worst setup and hold within 1 ps of
 sign-off on the same database (runs 008 and 014).
@@ -155,13 +161,9 @@ the ECO reach estimate of `make eco-reach` to runs/route.
 signoff/pending holds one row, for the ECO revision, which has no final
 database. The run records say what was tried.
 
-- Neither revision of the current commit is signed off. The current base
-  (narrower notch, no pull, five repair rounds with the corrected estimate)
-  has not had a full run: its rounds were being rebuilt from the stage 5_2
-  database of the notch-only build when this was written (run 017). The
-  same build's final database after five rounds of the former script
-  (-0.206 ns) passed every sign-off check but slack, run by hand
-  (runs/017-repair-rounds.rst, section 7).
+- The base of the current commit is signed off (run 017) but not from one
+  clean `make signoff` run, and the ECO is not signed off, so release 1.0
+  is not made. A clean run of the next commit is the first step.
 - flow/global_place.tcl still defines the pull's procedures; the call is
   left out, and they go with the next change of that stage.
 - The pin-move ECO is not signed off. On the notch-only base its first
@@ -169,13 +171,16 @@ database. The run records say what was tried.
   stage left a base path of sector A's match array at -0.533 ns of setup
   (+0.002 ns on the base): after the stage's routing its nets read more
   capacitance (0.035 to 0.054 pF on one), and the ECO's repair, confined to
-  the small-wheel trees, may not touch them. Its repair rounds, fill, GDS, sign-off, frozen check and views
-  have not run on a final base (run 017, section 8).
+  the small-wheel trees, may not touch them. On the signed-off base its
+  first stage was in its thirteenth routing pass (62 violations) when the
+  session closed; its repair rounds, fill, GDS, sign-off, frozen check and
+  views have not run on a final base (run 017, section 8).
 - The ECO's small-wheel inputs read +1.154 ns of setup slack at the slow
   corner and +0.191 ns of hold at the fast corner in the trial of run 016
   (flow timing view on the first stage's extraction, 4.4 ns budget, pulled
   base, not repaired); no signed-off figure exists.
-- Setup margin of run 014's base was +0.017 ns at the slow corner. The
+- Setup margin of the base is +0.067 ns at the slow corner (run 017;
+  +0.017 ns in run 014). The
   buffers on near-limit SRAM outputs add a stage to the read paths, and the detailed
   router does not repeat exactly, so a rebuild can land a few tens of
   picoseconds either side.

@@ -299,7 +299,8 @@ This is not one clean ``make signoff`` run: the build was made by several
 invocations while the flow changed, in one folder started empty. The ECO's
 first stage on this base (489 cells added, moved or resized, 838 nets
 routed again) read 6,159, 1,574, 1,371, 401, 305, 244, 158, 154, 151, 151,
-140, 85, 62, 27, 27 and 2 violations after its sixteen passes and stopped
+140, 85, 62, 27, 27, 27 and 2 violations, the last at the stage's pass
+limit, and stopped
 (FLW-0224), so the ECO's later stages, its sign-off and the ECO's checks
 did not run; ``make signoff`` went on to the checks and views, and was
 stopped with the session.

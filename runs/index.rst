@@ -146,7 +146,7 @@ clock tree and routing exist.
      - 0 after 5_2 (20 passes); ECO first stage 0 after eight passes; 5_3 reroute 5,861 after four passes
      - 45.6% at floorplan
    * - 017-repair-rounds
-     - Pull left out, repair estimate corrected: base GDS and SIGNOFF PASS (not one clean run); ECO first stage on it left 2 router violations after sixteen passes
+     - Pull left out, repair estimate corrected: base GDS and SIGNOFF PASS (not one clean run); ECO first stage on it left 2 router violations at its pass limit
      - +0.067 (sign-off, slow); pulled base -1.180 after its first round
      - 0
      - +0.052 (sign-off, fast)

@@ -24,7 +24,7 @@ then rebuilt none of them before the GDS, so every stage is that commit's.
 It is not one clean `make signoff` run, which release 1.0 needs.
 
 The pin-move ECO `slc_eco` is not signed off: its first stage on that base
-ended with 2 router violations after its sixteen passes and stopped (FLW-0224),
+ended with 2 router violations at its pass limit and stopped (FLW-0224),
 and on a trial final base the stage left a base path at -0.533 ns that the
 ECO's repair may not touch (runs/017-repair-rounds.rst). Release 1.0 has
 not been made.
@@ -173,7 +173,7 @@ database. The run records say what was tried.
   capacitance (0.035 to 0.054 pF on one), and the ECO's repair, confined to
   the small-wheel trees, may not touch them. On the signed-off base its
   first stage (489 cells added, moved or resized, 838 nets routed again)
-  left 2 router violations after its sixteen passes and stopped; its repair rounds, fill, GDS, sign-off, frozen check and
+  left 2 router violations at its pass limit and stopped; its repair rounds, fill, GDS, sign-off, frozen check and
   views have not run on a final base (run 017, section 8).
 - The ECO's small-wheel inputs read +1.154 ns of setup slack at the slow
   corner and +0.191 ns of hold at the fast corner in the trial of run 016

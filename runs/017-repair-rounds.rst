@@ -302,5 +302,10 @@ routed again) read 6,159, 1,574, 1,371, 401, 305, 244, 158, 154, 151, 151,
 140, 85, 62, 27, 27, 27 and 2 violations, the last at the stage's pass
 limit, and stopped
 (FLW-0224), so the ECO's later stages, its sign-off and the ECO's checks
-did not run; ``make signoff`` went on to the checks and views, and was
-stopped with the session.
+did not run; ``make signoff`` went on to the checks and views. The
+base's views all built (GDS, LEF abstract, netlist and power netlist,
+Liberty and sign-off's SPEF at each corner, both mode SDCs, whose setup
+and hold read back equal to the mode SDC's, and the pin order); their
+clock-to-output per corner is 0.936 to 3.175 ns slow, 0.592 to 2.003 ns
+typical and 0.396 to 1.357 ns fast over 248 arcs. The run was stopped at
+07:14 when it began the ECO's first stage again for the ECO's views.

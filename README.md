@@ -21,7 +21,8 @@ changed (the pull left out, two repair rounds added, the repair's estimate
 corrected); each stage is stamped by the content of its inputs, and
 `make signoff THREADS=6 SIGNOFF_ARGS=--record` on a checkout of `ebd5e9b`
 then rebuilt none of them before the GDS, so every stage is that commit's.
-It is not one clean `make signoff` run, which release 1.0 needs.
+It is not one clean `make signoff` run, which release 1.0 needs. The same
+run built the base's hand-off views (`make views`, run 017 section 10).
 
 The pin-move ECO `slc_eco` is not signed off: its first stage on that base
 ended with 2 router violations at its pass limit and stopped (FLW-0224),

@@ -14,14 +14,7 @@ set_eco_routing_capacity
 # As in the base's repair rounds (flow/route_eco.tcl): the estimate's wire
 # capacitance is scaled per corner as sign-off scales the extraction, and
 # the repair swaps no pins.
-if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} \
-        [exec cat $::platform/setRC.tcl] -> wire_r wire_c]} {
-    utl::error FLW 241 "no signal wire RC in $::platform/setRC.tcl"
-}
-foreach corner {slow typ fast} {
-    set_wire_rc -corner $corner -signal -resistance $wire_r \
-        -capacitance [expr {$wire_c * [dict get $::parasitic_scale $corner]}]
-}
+scale_wire_estimate
 # New nets get the placement estimate; the extraction replaces it on every
 # net that it covers.
 estimate_parasitics -placement
@@ -136,8 +129,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
     check_placement
     global_connect
-    detailed_route -output_drc $reports/eco_${out_stage}_drc.rpt -droute_end_iter 16 -verbose 1
-    require_clean_routing $out_stage
+    detail_route_eco $out_stage
 }
 
 save_stage $out_stage

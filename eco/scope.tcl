@@ -130,13 +130,19 @@ proc route_changed {block before stage} {
     lassign [unroute_changed $block $before] changed rerouted
     utl::info FLW 212 "$changed cells added, moved or resized; $rerouted nets to route again"
     global_route -end_incremental -congestion_report_file $::reports/eco_${stage}_congestion.rpt
-    detailed_route -output_drc $::reports/eco_${stage}_drc.rpt -droute_end_iter 16 -verbose 1
+    detail_route_eco $stage
+}
+
+# Detailed routing of an ECO round, with the base's pass limit of 64. On
+# the signed-off base (run 017) the moved nets were left with 2 shorts
+# beside the notch's corner at a limit of sixteen passes, down from 27 in
+# the three passes before; the router stops by itself once it is clean.
+proc detail_route_eco {stage} {
+    detailed_route -output_drc $::reports/eco_${stage}_drc.rpt -droute_end_iter 64 -verbose 1
     require_clean_routing $stage
 }
 
-# The stage stops when the detailed router leaves violations. The base's
-# routing ends clean within seven passes; the ECO's moved nets were left
-# with 1,172 after nine (run 015), so sixteen passes bound the wait.
+# The stage stops when the detailed router leaves violations.
 proc require_clean_routing {stage} {
     set report $::reports/eco_${stage}_drc.rpt
     if {![file exists $report]} {

@@ -44,7 +44,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[file exists $trial]} {
         set crossing_count [split_crossings $trial]
     } elseif {[string match {*GRT-0115*} $route_messages]} {
-        utl::error FLW 53 "trial route $round ended with congestion but wrote no report $trial"
+        utl::error FLW 238 "trial route $round ended with congestion but wrote no report $trial"
     } else {
         set crossing_count 0
     }

@@ -16,22 +16,10 @@ set out_stage $::env(ECO_OUT)
 set ::clock_tree_built 1
 load_routed_stage $in_stage.odb $flow_sdc
 set_routing_capacity
-# The repair sizes the nets it changes by the placement estimate. On 455
-# routed nets of run 017 sign-off's extraction read 1.17 times the wire
-# capacitance of that estimate at the slow corner, 1.12 of it sign-off's
-# corner scale; and a pin swap, which changes no wire, drops a net's
-# extracted parasitics for the estimate. Rounds that repaired to +0.10 ns
-# therefore read -0.16 to -0.21 ns once routed. The estimate's wire
-# capacitance is scaled per corner as sign-off scales the extraction, and
-# the repair below swaps no pins.
-if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} \
-        [exec cat $::platform/setRC.tcl] -> wire_r wire_c]} {
-    utl::error FLW 239 "no signal wire RC in $::platform/setRC.tcl"
-}
-foreach corner {slow typ fast} {
-    set_wire_rc -corner $corner -signal -resistance $wire_r \
-        -capacitance [expr {$wire_c * [dict get $::parasitic_scale $corner]}]
-}
+# The estimate is scaled as sign-off scales the extraction, and the repair
+# below swaps no pins: a pin swap, which changes no wire, drops a net's
+# extracted parasitics for the estimate.
+scale_wire_estimate
 # Nets that the repair creates or changes have no extracted parasitics. The
 # placement estimate is made first so that the repair estimates those nets
 # again as it changes them; the extraction then replaces it on every net it

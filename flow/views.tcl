@@ -34,6 +34,23 @@ proc load_routed_stage {odb sdc} {
 # Extracts the saved database ($stage.odb) in a child session into
 # $stage.spef and reads the parasitics back at each loaded corner.
 set ::extract_script [file join [file dirname [info script]] extract.tcl]
+# The repair sizes the nets it changes by the placement estimate. On 455
+# routed nets of run 017 sign-off's extraction read 1.17 times the wire
+# capacitance of that estimate at the slow corner, 1.12 of it sign-off's
+# corner scale. The estimate's wire capacitance is therefore scaled per
+# corner as sign-off scales the extraction; a round that repaired to
+# +0.10 ns read -0.16 to -0.21 ns once routed without it.
+proc scale_wire_estimate {} {
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} \
+            [exec cat $::platform/setRC.tcl] -> wire_r wire_c]} {
+        utl::error FLW 239 "no signal wire RC in $::platform/setRC.tcl"
+    }
+    foreach corner {slow typ fast} {
+        set_wire_rc -corner $corner -signal -resistance $wire_r \
+            -capacitance [expr {$wire_c * [dict get $::parasitic_scale $corner]}]
+    }
+}
+
 proc read_extracted {stage {corners {slow typ fast}}} {
     set raw $::build/$stage.spef
     set ::env(EXTRACT_ODB) $::build/$stage.odb

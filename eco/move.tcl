@@ -90,7 +90,7 @@ legalize_changed $block $before
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-route_changed $block $before $out_stage
+route_changed $block $before $out_stage 1
 
 save_stage $out_stage
 read_extracted $out_stage

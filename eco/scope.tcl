@@ -72,6 +72,61 @@ proc freeze_outside {block nets insts} {
     utl::info FLW 220 "[llength $insts] cells and [llength $nets] nets open to repair, $frozen cells frozen"
 }
 
+# Setup paths outside the small-wheel trees that miss after the ECO's
+# routing. Their own wires keep their shapes, but the moved nets' new
+# wires run beside them and add coupling capacitance: on a trial base a
+# sector A path through the corridor below the notch went from +0.002 to
+# -0.533 ns, its 473 um net from a nor4 unchanged. A round opens the
+# combinational cells and the data nets of each such path to sizing and
+# buffering; its registers, the macros and the clock tree stay closed.
+# Returns the cells' names and the nets, as small_wheel_trees does.
+proc slowed_base_paths {in_tree} {
+    set insts [dict create]
+    set nets [dict create]
+    set ends 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max 0.0] {
+        # The path's pins run from the endpoint back to the clock source:
+        # the data part ends at the launching register's clock pin.
+        set data {}
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_register_clock]} {
+                break
+            }
+            lappend data $pin
+        }
+        set db_nets {}
+        foreach pin $data {
+            if {[$pin net] ne "NULL"} {
+                lappend db_nets [sta::sta_to_db_net [$pin net]]
+            }
+        }
+        set in_a_tree 0
+        foreach net $db_nets {
+            if {[dict exists $in_tree [$net getName]]} {
+                set in_a_tree 1
+            }
+        }
+        if {$in_a_tree} {
+            continue
+        }
+        incr ends
+        foreach net $db_nets {
+            dict set nets [$net getName] $net
+        }
+        # Neither the endpoint's cell (first pin) nor the launching one
+        # (last pin) opens.
+        foreach pin [lrange $data 1 end-1] {
+            if {![$pin is_top_level_port]} {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                dict set insts [$inst getName] 1
+            }
+        }
+    }
+    utl::info FLW 225 "$ends setup endpoints outside the small-wheel trees miss: [dict size $insts] cells and [dict size $nets] nets on their paths open to repair"
+    return [list [dict values $nets] [dict keys $insts]]
+}
+
 proc thaw {block} {
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
@@ -81,9 +136,12 @@ proc thaw {block} {
     }
 }
 
-# Drops the wires of every net on a changed cell or a small-wheel pin, so
-# that the incremental routers route them again.
-proc unroute_changed {block before} {
+# Drops the wires of every net on a changed cell, and in the round that
+# moves the pins those of the small-wheel pins' nets, so that the
+# incremental routers route them again. Later rounds leave the pins' nets
+# as routed: routed again in every round, 349 unchanged nets took new
+# wires beside the base's (trial, 361 nets for 8 changed cells).
+proc unroute_changed {block before pins_moved} {
     set changed [changed_cells $block $before]
     set nets [dict create]
     foreach inst $changed {
@@ -94,9 +152,11 @@ proc unroute_changed {block before} {
             }
         }
     }
-    foreach name [small_wheel_pin_order] {
-        set net [[$block findBTerm $name] getNet]
-        dict set nets [$net getName] $net
+    if {$pins_moved} {
+        foreach name [small_wheel_pin_order] {
+            set net [[$block findBTerm $name] getNet]
+            dict set nets [$net getName] $net
+        }
     }
     dict for {name net} $nets {
         set wire [$net getWire]
@@ -126,8 +186,8 @@ proc set_eco_routing_capacity {} {
 
 # Routes again every net that the round changed. Global routing was
 # started incrementally before the round's edits.
-proc route_changed {block before stage} {
-    lassign [unroute_changed $block $before] changed rerouted
+proc route_changed {block before stage {pins_moved 0}} {
+    lassign [unroute_changed $block $before $pins_moved] changed rerouted
     utl::info FLW 212 "$changed cells added, moved or resized; $rerouted nets to route again"
     global_route -end_incremental -congestion_report_file $::reports/eco_${stage}_congestion.rpt
     detail_route_eco $stage

@@ -78,15 +78,11 @@ legalize_unlocked $block $pulled
 # Buffering of the longer wires
 # ----------------------------------------------------------------------------
 # Placement estimates only: the repair rounds that follow judge the routed
-# wires on the extraction. The input buffers now stand at the new pins, so
-# each drives the whole way back to its register, about 1 mm; the estimate
-# kept those wires under the capacitance limit, and routed they read up to
-# 0.33 pF against 0.30 and left 92 nets over the antenna ratio (run 018).
-# A repeater every 500 um at most keeps each wire short of both limits.
+# wires on the extraction.
 lassign [small_wheel_trees $block] tree_nets tree_insts
 freeze_outside $block $tree_nets $tree_insts
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::eco_max_wire_um
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2 -max_passes 100 -skip_buffer_removal
 thaw $block
 legalize_changed $block $before

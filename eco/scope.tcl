@@ -2,9 +2,6 @@
 # scope.tcl : what an ECO round may touch, and what it changed
 # ============================================================================
 
-# Longest wire that an ECO round's repair leaves without a repeater, in um
-set ::eco_max_wire_um 500
-
 # Name, place and master of every cell
 proc cell_snapshot {block} {
     set cells [dict create]

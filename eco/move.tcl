@@ -78,7 +78,10 @@ legalize_unlocked $block $pulled
 # Buffering of the longer wires
 # ----------------------------------------------------------------------------
 # Placement estimates only: the repair rounds that follow judge the routed
-# wires on the extraction.
+# wires on the extraction. Repeaters go on the long wires first, and join
+# the trees.
+lassign [small_wheel_trees $block] tree_nets tree_insts
+insert_repeaters $block $tree_nets 500 eco_1_move
 lassign [small_wheel_trees $block] tree_nets tree_insts
 freeze_outside $block $tree_nets $tree_insts
 estimate_parasitics -placement

@@ -24,6 +24,67 @@ proc changed_cells {block before} {
     return $changed
 }
 
+# Repeaters on the long tree wires. The input buffers stand at the new
+# pins, so each drives the whole way back to its register, about 1 mm:
+# routed, such wires read up to 0.33 pF against the limit of 0.30 and left
+# 92 nets over the antenna ratio (run 018). Each tree net whose farthest
+# load lies more than max_um from its driver gets an sg13g2_buf_4 at
+# max_um from the driver towards its loads, driving all of them, and so
+# on along the new net. repair_design -max_wire_length does the same but
+# buffers before the loads, which are frozen (ODB-1211), so the repeaters
+# go in before the freeze. Returns the new cells' names.
+proc insert_repeaters {block tree_nets max_um prefix} {
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$max_um * $dbu}]
+    set added {}
+    foreach net $tree_nets {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        # A pin's own net ends at its input buffer beside the pin.
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        while {1} {
+            lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found dx dy
+            set loads [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction==input"]
+            set far 0
+            set sx 0.0
+            set sy 0.0
+            foreach load $loads {
+                lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+                set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+                set sx [expr {$sx + $lx}]
+                set sy [expr {$sy + $ly}]
+            }
+            if {[llength $loads] == 0 || $far <= $limit} {
+                break
+            }
+            set cx [expr {$sx / [llength $loads]}]
+            set cy [expr {$sy / [llength $loads]}]
+            set step [expr {$limit / max(1.0, abs($cx - $dx) + abs($cy - $dy))}]
+            set step [expr {min($step, 0.5)}]
+            set x [expr {($dx + ($cx - $dx) * $step) / double($dbu)}]
+            set y [expr {($dy + ($cy - $dy) * $step) / double($dbu)}]
+            set index [expr {[llength $added] + 1}]
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
+                -buffer_name ${prefix}_repeater_$index -net_name ${prefix}_repeater_net_$index]
+            if {$buffer eq ""} {
+                utl::error FLW 226 "insert_buffer made no repeater on [$net getName]"
+            }
+            set inst [sta::sta_to_db_inst $buffer]
+            lappend added [$inst getName]
+            set driver_pin [get_pins "[$inst getName]/X"]
+        }
+    }
+    utl::info FLW 227 "[llength $added] repeaters on small-wheel tree wires longer than $max_um um"
+    return $added
+}
+
 # Legalizes the given cells with every other cell locked in place.
 proc legalize_unlocked {block movable} {
     set free [dict create]

@@ -78,11 +78,9 @@ legalize_unlocked $block $pulled
 # Buffering of the longer wires
 # ----------------------------------------------------------------------------
 # Placement estimates only: the repair rounds that follow judge the routed
-# wires on the extraction. Repeaters go on the long wires first, and join
-# the trees.
+# wires on the extraction. The far loads get their antenna diodes first.
 lassign [small_wheel_trees $block] tree_nets tree_insts
-insert_repeaters $block $tree_nets 500 eco_1_move
-lassign [small_wheel_trees $block] tree_nets tree_insts
+insert_load_diodes $block $tree_nets 300 eco_1_move
 freeze_outside $block $tree_nets $tree_insts
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

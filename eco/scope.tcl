@@ -24,18 +24,25 @@ proc changed_cells {block before} {
     return $changed
 }
 
-# Repeaters on the long tree wires. The input buffers stand at the new
-# pins, so each drives the whole way back to its register, about 1 mm:
-# routed, such wires read up to 0.33 pF against the limit of 0.30 and left
-# 92 nets over the antenna ratio (run 018). Each tree net whose farthest
-# load lies more than max_um from its driver gets an sg13g2_buf_4 at
-# max_um from the driver towards its loads, driving all of them, and so
-# on along the new net. repair_design -max_wire_length does the same but
-# buffers before the loads, which are frozen (ODB-1211), so the repeaters
-# go in before the freeze. Returns the new cells' names.
-proc insert_repeaters {block tree_nets max_um prefix} {
+# Antenna diodes at the far loads of the small-wheel trees. The input
+# buffers stand at the new pins, so each drives the whole way back to its
+# register: on the signed-off base (run 018) 88 of these nets came out of
+# routing over the antenna ratio (cumulative Metal3 ratios near 207
+# against 200), 81 of them among the 266 whose farthest load lies more
+# than 300 um from the driver. Diodes that the repair adds to routed wires
+# left the router with about 100 violations after eleven passes, and
+# repeaters halfway along the wires overflowed global routing in the
+# corridor below the notch (GRT-0232). So each load pin more than min_um
+# from its driver gets an sg13g2_antennanp beside it before the round
+# routes; the legalizer places it with the new cells. Returns the new
+# cells' names.
+proc insert_load_diodes {block tree_nets min_um prefix} {
     set dbu [$block getDbUnitsPerMicron]
-    set limit [expr {$max_um * $dbu}]
+    set limit [expr {$min_um * $dbu}]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    if {$master eq "NULL"} {
+        utl::error FLW 226 "no master sg13g2_antennanp"
+    }
     set added {}
     foreach net $tree_nets {
         set driver "NULL"
@@ -48,40 +55,24 @@ proc insert_repeaters {block tree_nets max_um prefix} {
         if {$driver eq "NULL"} {
             continue
         }
-        set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-        while {1} {
-            lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found dx dy
-            set loads [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction==input"]
-            set far 0
-            set sx 0.0
-            set sy 0.0
-            foreach load $loads {
-                lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
-                set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
-                set sx [expr {$sx + $lx}]
-                set sy [expr {$sy + $ly}]
+        lassign [$driver getAvgXY] found dx dy
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [[$load getInst] getMaster] eq $master} {
+                continue
             }
-            if {[llength $loads] == 0 || $far <= $limit} {
-                break
+            lassign [$load getAvgXY] found lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) <= $limit} {
+                continue
             }
-            set cx [expr {$sx / [llength $loads]}]
-            set cy [expr {$sy / [llength $loads]}]
-            set step [expr {$limit / max(1.0, abs($cx - $dx) + abs($cy - $dy))}]
-            set step [expr {min($step, 0.5)}]
-            set x [expr {($dx + ($cx - $dx) * $step) / double($dbu)}]
-            set y [expr {($dy + ($cy - $dy) * $step) / double($dbu)}]
-            set index [expr {[llength $added] + 1}]
-            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
-                -buffer_name ${prefix}_repeater_$index -net_name ${prefix}_repeater_net_$index]
-            if {$buffer eq ""} {
-                utl::error FLW 226 "insert_buffer made no repeater on [$net getName]"
-            }
-            set inst [sta::sta_to_db_inst $buffer]
-            lappend added [$inst getName]
-            set driver_pin [get_pins "[$inst getName]/X"]
+            set diode [odb::dbInst_create $block $master ${prefix}_diode_[expr {[llength $added] + 1}]]
+            lassign [[$load getInst] getLocation] x y
+            $diode setLocation [expr {$x - [$master getWidth]}] $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            lappend added [$diode getName]
         }
     }
-    utl::info FLW 227 "[llength $added] repeaters on small-wheel tree wires longer than $max_um um"
+    utl::info FLW 227 "[llength $added] antenna diodes at small-wheel loads more than $min_um um from their driver"
     return $added
 }
 

@@ -219,7 +219,12 @@ proc over_limit_drivers {} {
     return $over
 }
 
-# A round that finds nothing to repair writes its input unchanged.
+# A round that finds nothing to repair writes its input unchanged. Setup
+# counts as repaired from +0.010 ns: the rounds of run 018 stopped at
+# +0.001 ns, which sign-off read as +0.001 too, and two builds of one
+# commit at one thread count differ from the resize stage on, so a round
+# that ends within a picosecond of zero may end below it in the next build.
+set setup_floor 0.010
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set antennas    [check_antennas -report_file $reports/${out_stage}_antennas_before.txt]
@@ -227,7 +232,7 @@ set slow_sinks  [dict size [slow_clock_sinks $clock_slew_target]]
 set electrical  [dict size [over_limit_drivers]]
 utl::info FLW 114 [format "before the round: setup %.3f ns, hold %.3f ns, %d antenna nets, %d slow clock drivers, %d drivers over a slew or capacitance limit, %d nets extracted in part" \
     $worst_setup $worst_hold $antennas $slow_sinks $electrical [llength $partial_drivers]]
-if {$worst_setup >= 0 && $worst_hold >= 0 && $antennas == 0 && $slow_sinks == 0 && $electrical == 0
+if {$worst_setup >= $setup_floor && $worst_hold >= 0 && $antennas == 0 && $slow_sinks == 0 && $electrical == 0
         && [llength $partial_drivers] == 0} {
     utl::info FLW 115 "nothing to repair: $out_stage is $in_stage"
     save_stage $out_stage

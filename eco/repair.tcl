@@ -79,12 +79,14 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && [llength $drivers] == 0 && $antenna
 set before [cell_snapshot $block]
 global_route -start_incremental
 
-# repair_design judges a net by its placement estimate, so a driver that
-# only the extracted wire puts over a limit gets an sg13g2_buf_8 beside its
-# pin, which takes over all its loads. Its loads include the frozen port
-# registers, whose pins insert_buffer does not reconnect once they are
-# frozen (ODB-1211, RSZ-3006 on a trial base), so these buffers go in
-# before the freeze, and they and their nets stay open to the repair.
+# Each driver over a slew or capacitance limit on the extracted wires gets
+# an sg13g2_buf_8 beside its pin, which takes over all its loads. Its
+# loads include the frozen port registers, whose pins insert_buffer does
+# not reconnect once they are frozen (ODB-1211, RSZ-3006 on a trial base),
+# so these buffers go in before the freeze, and they and their nets stay
+# open to the repair. repair_design is not run in the round: with its
+# margins it buffered before a frozen register on a net that sign-off's
+# limits pass (net14041, RSZ-3006, run 018).
 set drive_buffers 0
 foreach name $drivers {
     set pin [get_pins $name]
@@ -110,7 +112,6 @@ foreach name $drivers {
 }
 lassign [slowed_base_paths $in_tree] slowed_nets slowed_insts
 freeze_outside $block [concat $tree_nets $slowed_nets] [concat $tree_insts $slowed_insts]
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -skip_buffer_removal
 thaw $block

@@ -47,8 +47,10 @@ $(ECO_STAMPS)/1_move: $(ECO_BUILD)/0_base.odb FORCE
 $(ECO_BUILD)/1_move.odb: $(ECO_STAMPS)/1_move
 	$(call run_eco_stage,1_move,move)
 
-# Two repair rounds, each on the last one's extracted wires. A round with
-# nothing to repair passes its input on.
+# Four repair rounds, each on the last one's extracted wires. A round with
+# nothing to repair passes its input on. The moved nets' wires slow base
+# paths beside them, which the rounds repair a step at a time: on the
+# base of run 018 the first round's repair reached -0.241 ns from -0.561.
 $(ECO_STAMPS)/2_repair: $(ECO_BUILD)/1_move.odb FORCE
 	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
@@ -65,10 +67,26 @@ $(ECO_BUILD)/3_repair.odb: export ECO_OUT := 3_repair
 $(ECO_BUILD)/3_repair.odb: $(ECO_STAMPS)/3_repair
 	$(call run_eco_stage,3_repair,repair)
 
-$(ECO_STAMPS)/6_final: $(ECO_BUILD)/3_repair.odb FORCE
+$(ECO_STAMPS)/4_repair: $(ECO_BUILD)/3_repair.odb FORCE
+	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(ECO_BUILD)/4_repair.odb: export ECO_IN  := 3_repair
+$(ECO_BUILD)/4_repair.odb: export ECO_OUT := 4_repair
+$(ECO_BUILD)/4_repair.odb: $(ECO_STAMPS)/4_repair
+	$(call run_eco_stage,4_repair,repair)
+
+$(ECO_STAMPS)/5_repair: $(ECO_BUILD)/4_repair.odb FORCE
+	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+
+$(ECO_BUILD)/5_repair.odb: export ECO_IN  := 4_repair
+$(ECO_BUILD)/5_repair.odb: export ECO_OUT := 5_repair
+$(ECO_BUILD)/5_repair.odb: $(ECO_STAMPS)/5_repair
+	$(call run_eco_stage,5_repair,repair)
+
+$(ECO_STAMPS)/6_final: $(ECO_BUILD)/5_repair.odb FORCE
 	@$(STAMP) $@ $< eco/final.tcl $(ECO_COMMON)
 
-$(ECO_BUILD)/6_final.odb: export ECO_IN := 3_repair
+$(ECO_BUILD)/6_final.odb: export ECO_IN := 5_repair
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/6_final
 	$(call run_eco_stage,6_final,final)
 

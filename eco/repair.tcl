@@ -65,7 +65,8 @@ set worst_hold  [sta::worst_slack -min]
 set antennas    [check_antennas -report_file $reports/eco_${out_stage}_antennas_before.txt]
 utl::info FLW 232 [format "before the round: setup %.3f ns, hold %.3f ns, %d drivers over a slew or capacitance limit, %d antenna nets" \
     $worst_setup $worst_hold [llength $drivers] $antennas]
-if {$worst_setup >= 0 && $worst_hold >= 0 && [llength $drivers] == 0 && $antennas == 0} {
+# Setup counts as repaired from +0.010 ns, as in the base's rounds.
+if {$worst_setup >= 0.010 && $worst_hold >= 0 && [llength $drivers] == 0 && $antennas == 0} {
     utl::info FLW 233 "nothing to repair: $out_stage is $in_stage"
     save_stage $out_stage
     file copy -force $::build/$in_stage.spef $::build/$out_stage.spef

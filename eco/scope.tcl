@@ -179,6 +179,39 @@ proc slowed_base_paths {in_tree} {
     return [list [dict values $nets] [dict keys $insts]]
 }
 
+# The combinational cells that an open net drives, besides those on the
+# paths. A buffer that the repair puts on an open net takes some of its
+# loads, and it cannot reconnect a frozen one: in run 018's third round
+# the repair's buffering failed on every base path (RSZ-0075) and sizing
+# alone left -0.107 ns. These side loads open as well; registers, macros,
+# clock gates and clock buffers stay closed.
+proc side_loads {nets} {
+    set insts [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential]} {
+                continue
+            }
+            set clocked 0
+            foreach pin [$inst getITerms] {
+                set pin_net [$pin getNet]
+                if {$pin_net ne "NULL" && [$pin_net getSigType] eq "CLOCK"} {
+                    set clocked 1
+                }
+            }
+            if {!$clocked} {
+                dict set insts [$inst getName] 1
+            }
+        }
+    }
+    return [dict keys $insts]
+}
+
 proc thaw {block} {
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0

@@ -96,3 +96,26 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def2gds.py
 	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lefs="$(IMAGE_LEFS)" -rd cells="$(GDS_FILES)" > $(ECO_LOGS)/6_gds.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/6_gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+# The ECO's layout picture and short excerpts of its timing, sign-off
+# (slack, IR drop, frozen check, goals) and clock-tree difference go to
+# runs/eco; the base's sign-off excerpt goes to runs/route. Both need their
+# sign-off runs and the ECO's own checks first.
+.PHONY: publish-eco
+publish-eco: $(ECO_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb FLOW_BUILD=$(ECO_BUILD) LOGS=$(ECO_LOGS) \
+	    $(ECO_BUILD)/images/6_final_layout.png
+	mkdir -p runs/eco
+	cp $(ECO_BUILD)/images/6_final_layout.png runs/eco/layout.png
+	cp $(ECO_BUILD)/images/6_final_congestion.png runs/eco/congestion.png
+	head -14 $(ECO_BUILD)/reports/6_final_timing.txt > runs/eco/timing.txt
+	cp $(ECO_CHECKS)/clock_tree_difference.txt runs/eco/clock_tree_difference.txt
+	python3 scripts/signoff_excerpt.py --report $(ECO_SIGNOFF_OUT)/report.json \
+	    --title "Sign-off excerpt of slc_eco, written by scripts/signoff_excerpt.py from $(ECO_SIGNOFF_OUT)/report.json" \
+	    --output runs/eco/signoff_excerpt.txt
+	python3 scripts/signoff_excerpt.py --report $(SIGNOFF_OUT)/report.json \
+	    --title "Sign-off excerpt of slc, written by scripts/signoff_excerpt.py from $(SIGNOFF_OUT)/report.json" \
+	    --output runs/route/signoff_excerpt.txt

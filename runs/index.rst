@@ -153,3 +153,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0 (router's checker and the kit's deck)
      - 45.6% at floorplan
+   * - 018-eco-closure
+     - Clean run of ff557c1: base SIGNOFF PASS (30 checks); ECO made to close on it: diodes before routing, base paths slowed by the moved nets opened to repair, four rounds
+     - base +0.001 (sign-off, slow); ECO trial -0.561 after its first stage, +0.004 after four rounds (flow)
+     - 0 (base)
+     - +0.050 (sign-off, fast)
+     - 0 at global route
+     - 0 (router's checker and the kit's deck); ECO trial 0 after 20 passes
+     - 45.6% at floorplan

@@ -76,7 +76,7 @@ named by their plusargs (see tb/README.rst).
      - The ECO's disturbance is measured by an own script
      - Minor
      - A goal on the frozen check's figures in the ECO's sign-off configuration.
-     - ECO sign-off run
+     - ECO sign-off run: eco_disturbance 536 of 2,000 (run 019)
    * - DR-12
      - Metal5 straps cannot feed the Metal1 rails
      - Minor
@@ -86,7 +86,7 @@ named by their plusargs (see tb/README.rst).
      - The pin-move revision's 349 small-wheel nets all cross the corridor below the notch's corner, where the base's wires already took 714 of 1,258 Metal2 and Metal4 tracks; five routing attempts of the ECO failed (runs/015-eco-routing.rst)
      - Serious
      - The notch is as narrow as the base's small-wheel pin row allows, which widens the corridor by 134 tracks. Placing sector A's match array wholly in channel A (run 016) cost the base 1.2 ns of setup and was left out (run 017).
-     - Runs 016 and 017: crossing count at the clock tree, the ECO's first stage on the base's routed database (clean), sign-off of both revisions still open (runs/017-repair-rounds.rst)
+     - Runs 016 to 019: crossing count at the clock tree; the ECO's moved nets route clean on the base's final database (20 passes in run 019), and both revisions end SIGNOFF PASS from one clean run (runs/019-clean-run.rst)
    * - SR-1
      - The asynchronously set core-down flag reaches the AHB state and response flops, which can disagree and hang the bus
      - Serious

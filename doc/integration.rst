@@ -20,28 +20,25 @@ section 6 of Small-wheel coincidence unit: specification.
 The outline is an L with a bounding box of 2173.44 x 1810.62 um. The notch of
 1049.76 x 903.42 um at the north-east corner is left for the small-wheel link
 receiver, and its concave corner is at (1123.68, 907.20). Coordinates are in
-um from the south-west corner of the die. This is the current floorplan
-(runs 016 and 017). The last signed-off base, run 014, had a notch of 1081.92 x
-903.42 um with its corner at (1091.52, 907.20); its figures below are
-marked as such.
+um from the south-west corner of the die. The figures below are those of
+run 019, the one clean run that built and signed off both revisions
+(commit ``0f9f019``, runs/019-clean-run.rst).
 
 2 Revisions
 ===========
 
 The block ships in two revisions. The base ``slc`` is the routed block of the
 full flow. The pin-move ECO ``slc_eco`` is made on the base database for the
-top level's revised floorplan, in which the receiver's ports face west. The
-ECO revision has no final database yet. On run 014's base its moved
-nets did not route, because every one of them crosses the corridor below
-the notch, where the base's wires took 714 of the 1,258 Metal2 and Metal4
-tracks (runs/015-eco-routing.rst). The base was changed for it: the notch
-is narrower, which widens that corridor by 134 tracks. A second change,
-which moved part of sector A's match array north of the corner (run 016),
-cost the base 1.2 ns of setup and was left out again (run 017). On the
-routed database of the base with the narrower notch alone, before its
-repair rounds, the ECO's first stage routed the moved nets clean. The new
-base is signed off (run 017, though not from one clean run); the ECO
-revision is not. The differences between the revisions are given below.
+top level's revised floorplan, in which the receiver's ports face west.
+The ECO moves the ``sw_*`` pins, pulls their input buffers and hold delay
+cells after them, puts antenna diodes beside the port registers that lie
+far from their new pins, and repairs on sign-off's extraction: the
+small-wheel trees, and the base paths that the moved nets' new wires slow
+by coupling (sizing and buffering only; registers, macros and the clock
+tree stay as they are). The base was prepared for it: the notch is
+narrower than half the box, which widens the corridor below it, through
+which every moved net runs (runs 015 and 016). The differences between the
+revisions are given below.
 
 .. list-table:: Differences between the revisions
    :header-rows: 1
@@ -61,26 +58,27 @@ revision is not. The differences between the revisions are given below.
      - 4.2 ns
    * - Standard cells added, resized or moved against the base
      - None
-     - Not measured on a final database (limit 2,000); 450 in the first stage on the stage 5_2 database of the current base, 487 on a trial final database (run 017)
+     - 536 by sign-off's frozen check (limit 2,000): 26 added, 0 removed, 18 resized, 492 moved; 1,304 nets rerouted
    * - Sign-off
-     - Run 017, SIGNOFF PASS (commit ebd5e9b, current floorplan; not one clean run); run 014 on the former floorplan
-     - Not signed off, since it has no final database (runs/017-repair-rounds.rst)
+     - Run 019, SIGNOFF PASS
+     - Run 019, SIGNOFF PASS
 
 Everything else is to be identical in both revisions: the function (the
 ECO must be proved equivalent to the frozen RTL), the eight macros and their
 places, the clock-tree cells (buffers and gates), the scan chains, the pins
 on the west and south edges, the supply pins and every other budget. Only the
 ``sw_*`` pins, the cells on their paths and the two budgets above differ, and
-no flop is added. The ECO scripts keep to these limits, and the checks of the
-frozen items will run with the ECO's sign-off once it has a final database.
+no flop is added. Sign-off's frozen check of ``slc_eco`` compares its final
+database with the base's and finds ports, logic (sizes and buffers aside),
+clock-tree cells, pins other than ``sw_*``, pin order and outline
+unchanged (run 019).
 
 3 Pins
 ======
 
 The committed file ``handoff/slc_pin_order.txt`` gives the order and layer
 of the base's pins on each edge. ``scripts/pin_order.tcl`` writes it from the
-routed database, and it will write ``slc_eco_pin_order.txt`` once the ECO's
-routed database exists. The signal pins of each edge are counted below, for
+routed database, and ``handoff/slc_eco_pin_order.txt`` from the ECO's. The signal pins of each edge are counted below, for
 the ECO as its script places them.
 
 ==========================  ======  ====  =======  ==============================
@@ -106,7 +104,7 @@ next to the concave corner in both revisions. In the base they lie between
 x 1127.0 and 1294.1 at a pitch of 0.48 um. The ECO script places them on
 the east-facing edge (x 1123.68) on Metal3, between y 909.30 and 1201.62 at
 a pitch of 0.84 um. The pin order of each revision is committed in
-handoff/ and held to its layout by sign-off; neither is signed off yet. Signal pins are 0.2 x 1.0 um on Metal2 and
+handoff/ and held to its layout by sign-off (run 019). Signal pins are 0.2 x 1.0 um on Metal2 and
 1.0 x 0.2 um on Metal3.
 
 4 Clocks
@@ -119,42 +117,41 @@ is sign-off's mean over the registers of the clock, which the port budgets
 count from (section 5). The typical corner's earliest and latest sinks are not
 measured. The figures of ``slc`` are given below.
 
-.. list-table:: Clock arrival at the sinks of slc (ns)
+.. list-table:: Clock arrival at the sinks, run 019 (ns)
    :header-rows: 1
-   :widths: 20 16 34 30
+   :widths: 14 12 24 24 26
 
    * - Clock
      - Corner
-     - Earliest / latest, run 014
-     - Mean, run 014
+     - Earliest / latest, slc
+     - Earliest / latest, slc_eco
+     - ECO minus base
    * - core_clk
      - slow
-     - 1.949 / 2.387
-     - 2.138
-   * - core_clk
-     - typical
-     - Not measured
-     - 1.364
+     - 1.912 / 2.409
+     - 1.930 / 2.426
+     - +0.018 / +0.017
    * - core_clk
      - fast
-     - 0.848 / 1.086
-     - 0.929
+     - 0.839 / 1.066
+     - 0.850 / 1.071
+     - +0.011 / +0.005
    * - hclk
      - slow
-     - 0.544 / 0.567
-     - 0.555
-   * - hclk
-     - typical
-     - Not measured
-     - 0.351
+     - 0.577 / 0.592
+     - 0.577 / 0.592
+     - +0.000 / +0.000
    * - hclk
      - fast
-     - 0.227 / 0.238
-     - 0.232
+     - 0.237 / 0.248
+     - 0.237 / 0.248
+     - +0.000 / +0.000
 
-The clock arrival of ``slc_eco`` is not measured, because the ECO revision
-has no final database (runs/016-corridor.rst). The figures above are those
-of run 014's layout; the current floorplan has none yet.
+The typical corner is not measured by the own check. Sign-off's mean
+arrival over the registers of ``core_clk``, which the port budgets count
+from, is 2.118 ns in the base and 2.126 ns in the ECO at
+the slow corner. The ECO leaves the clock-tree cells as they are; its
+arrivals differ only through the wires beside the clock nets.
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew in each domain.
 ``core_clk`` and ``hclk`` are asynchronous to each other.
@@ -217,10 +214,9 @@ budgets of the functional mode are given below.
      - 6.0 ns
 
 As an example, an input of the base's big-wheel frame is due about 5.4 ns
-(2.138 + 3.3 ns) after the edge at the block's ``core_clk`` pin at the slow
-corner (run 014). In run 014 the port registers of ``core_clk`` lie within
-0.170 ns of the mean at the slow corner, and those of ``hclk`` within
-0.012 ns. ``core_rst_n`` is asynchronous and is bounded at 8.0 ns to its flops
+(2.118 + 3.3 ns) after the edge at the block's ``core_clk`` pin at
+the slow corner (run 019). Sign-off's port skew figure reads 0.207 ns in
+the base and 0.210 ns in the ECO (run 019). ``core_rst_n`` is asynchronous and is bounded at 8.0 ns to its flops
 with no hold check. ``test_mode`` and ``scan_en`` are static in each mode. In
 scan shift every timed port has 10 ns at a period of 40 ns.
 
@@ -237,8 +233,8 @@ cand_strobe, cand_bcid, cand_error, cand_frame    20 fF load
 ahb_readyout, ahb_resp, ahb_rdata, scan_out       10 fF load
 ================================================  ==============================
 
-Every port that switches has its own buffer inside the block (sign-off found
-no port that meets logic without one in run 014). The Liberty views are
+Every port that switches has its own buffer inside the block (sign-off's
+electrical check found no port that meets logic without one in run 019). The Liberty views are
 written from an SDC without ``set_driving_cell``, so that the top times its
 own drivers against them.
 
@@ -249,8 +245,8 @@ The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide and
 running north-south at a pitch of 100.8 um a net. VDD straps are centred at
 x = 30.0 + 100.8 k (22 straps) and VSS straps 50.4 um east of them (21
 straps). West of the notch's corner they run the full height, and east of it
-from the south edge to the notch. The database of run 014 holds 55 VDD and 53
-VSS pin shapes on them. The block uses no TopMetal2, which is free for the top
+from the south edge to the notch. The databases of both revisions hold 55
+VDD and 53 VSS pin shapes on them. The block uses no TopMetal2, which is free for the top
 level to connect down to the straps anywhere along them.
 
 Sign-off solves the block's static drop at the typical corner (1.2 V) with
@@ -258,16 +254,28 @@ the power of the workload run and an ideal supply at the TopMetal1 pins. The
 worst drop of each rail of ``slc`` is given below. The top's drop from its
 supply to these pins adds to these figures.
 
-======  ==================  ====================  ======
-Rail    slc, run 014        Worst point           Limit
-======  ==================  ====================  ======
-VDD     15.8 mV (1.31%)     (74.8, 1157.1)        3%
-VSS     18.0 mV (1.50%)     (19.4, 653.6)         3%
-======  ==================  ====================  ======
+.. list-table:: Static IR drop, run 019
+   :header-rows: 1
 
-The workload draws 64.2 mW in run 014. The power and IR drop of ``slc_eco``
-are not measured, because the ECO revision has no final database
-(runs/016-corridor.rst).
+   * - Rail
+     - slc
+     - slc_eco
+     - Worst point (slc)
+     - Limit
+   * - VDD
+     - 19.4 mV (1.62%)
+     - 19.6 mV (1.63%)
+     - (70.5, 1157.2)
+     - 3%
+   * - VSS
+     - 16.4 mV (1.37%)
+     - 16.4 mV (1.37%)
+     - (59.9, 653.6)
+     - 3%
+
+The workload draws 63.2 mW in the base and 64.6 mW in the
+ECO (run 019). The top's own drop from its supply to the TopMetal1 pins
+adds to these figures, within the chip's budget.
 
 8 Scan
 ======
@@ -276,7 +284,7 @@ In scan shift ``test_mode`` and ``scan_en`` are 1, every clock gate is open,
 ``core_rst_n`` bypasses its synchronizer and must be held high, and both
 clocks run at 25 MHz. Chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
 In functional operation ``test_mode`` and ``scan_en`` must be 0, and
-``scan_out`` is then 0. The chains of run 014 are given below.
+``scan_out`` is then 0. The chains of run 019 are given below.
 
 =====  ========  =====
 Chain  Clock     Flops
@@ -291,10 +299,9 @@ Chain  Clock     Flops
 7      hclk      137
 =====  ========  =====
 
-The ECO scripts keep these chains flop for flop. The scan shift of the ECO
-revision has not been run, because that revision has no final database
-(runs/016-corridor.rst). In run 014 the scan shift passed through all
-eight chains.
+The ECO keeps these chains flop for flop. In run 019 the scan shift
+through all eight chains passed on the final netlist of the base and
+passed on that of the ECO.
 
 9 Resets
 ========
@@ -324,10 +331,10 @@ directly.
 =================
 
 ``make views`` builds the views of each revision in a folder of its own.
-The views of the base are built now, in ``build/views/slc/``
-(``make views-slc`` builds them alone). Those of the ECO, in
-``build/views/slc_eco/``, can be built only once the ECO's routed database
-exists. Each folder holds the files below, where REV is the revision's
+The views of the base are in ``build/views/slc/`` (``make views-slc``
+builds them alone) and those of the ECO in ``build/views/slc_eco/``
+(``make views-slc_eco``); both need their revision's sign-off run first,
+which ``make signoff`` makes. Each folder holds the files below, where REV is the revision's
 name. The corners are slow (1.08 V, 125 C), typical (1.2 V,
 25 C) and fast (1.32 V, -40 C).
 

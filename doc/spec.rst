@@ -213,12 +213,9 @@ its reset pin and repair adds buffers (section 6).
 Coordinates are in um from the south-west corner of the die. The outline,
 macros, channels and pins below are those of the current floorplan, with
 the notch narrowed to the small-wheel pin row (run 016). The routed
-figures (cell counts, power grid drop, clock trees) are those of run 014,
-whose notch was half the box wide (1081.92 um, corner at (1091.52, 907.20)
-on the die). The current floorplan's base was signed off in run 017
-(setup +0.067 ns, IR drop 19.1 mV or 1.59%, core_clk 1.911 to 2.404 ns at
-the slow corner; runs/017-repair-rounds.rst); its tables here are not yet
-brought to that run.
+figures (cell counts, power grid drop, clock trees) are those of run 019,
+the clean run of both revisions (commit ``0f9f019``,
+runs/019-clean-run.rst).
 
 6.1 Outline
 -----------
@@ -259,8 +256,10 @@ notch's concave corner is at (1123.68, 907.20) on the die and (1118.88,
 903.42) on the core. The die's bounding box is 3,935,274 um2, which is the
 figure held against the outline goal of 3,940,000 um2. The L core is 1.0%
 larger than the starting utilization asks, because the notch is narrower
-than half the box. After routing, run 014's block held 46,642 standard
-cells of 608,481 um2, and cells and macros filled 52.2% of its L core.
+than half the box. After routing, run 019's base held 46,296 standard
+cells of 602,633 um2 by sign-off's count, and cells and macros
+filled 51.5% of its L core; the ECO revision holds 46,611
+cells of 604,794 um2.
 
 6.2 Macros, channels and corridor
 ---------------------------------
@@ -316,8 +315,8 @@ best-segment logic out along the foot of channel A and cost the base 1.2
 ns of setup after routing, so it was left out again (commit ``753a9fa``).
 The narrower notch alone leaves the pin-move revision its room: 612 nets
 cross the line at the clock tree against 686 in run 014, on 134 more
-Metal2 and Metal4 tracks, and the ECO's first stage routed the moved nets
-clean on that base (runs/017-repair-rounds.rst).
+Metal2 and Metal4 tracks, and the ECO's first stage routes the moved nets
+clean on that base (runs 017 to 019).
 
 6.3 Pins
 --------
@@ -363,9 +362,8 @@ Buses run from bit 0 upwards within each group. In both revisions
 ``sw_frame[0]`` is the pin next to the concave corner and the order is the
 same. Only the small-wheel pins differ between the revisions. The ECO's
 small-wheel pins are those that the ECO script places, and the committed
-pin order of each revision (handoff/) is held to its layout by sign-off.
-Neither is a signed-off result yet: the ECO revision has no final database
-(runs/015-eco-routing.rst, runs/016-corridor.rst).
+pin order of each revision (handoff/) is held to its layout by sign-off
+(run 019).
 
 6.4 Power grid
 --------------
@@ -392,20 +390,31 @@ Metal5 tracks to the signals. The TopMetal1 straps are the block's supply
 pins, and TopMetal2 is left to the top level.
 
 Sign-off solves the static drop at the typical corner (1.2 V) with the power
-of the workload run (64.2 mW in run 014) and an ideal supply at the TopMetal1
-pins. The worst drop of each rail of the base is given below against the
-limit of 3%.
+of the workload run (63.2 mW for the base and 64.6 mW for
+the ECO in run 019) and an ideal supply at the TopMetal1 pins. The worst
+drop of each rail is given below against the limit of 3%.
 
-======  ==========================  ====================  ==============
-Rail    Base, run 014               Worst point           Limit
-======  ==========================  ====================  ==============
-VDD     15.8 mV (1.31%)             (74.8, 1157.1)        36 mV (3%)
-VSS     18.0 mV (1.50%)             (19.4, 653.6)         36 mV (3%)
-======  ==========================  ====================  ==============
+.. list-table:: Static IR drop, run 019
+   :header-rows: 1
+
+   * - Rail
+     - Base
+     - ECO
+     - Worst point (base)
+     - Limit
+   * - VDD
+     - 19.4 mV (1.62%)
+     - 19.6 mV (1.63%)
+     - (70.5, 1157.2)
+     - 36 mV (3%)
+   * - VSS
+     - 16.4 mV (1.37%)
+     - 16.4 mV (1.37%)
+     - (59.9, 653.6)
+     - 36 mV (3%)
 
 Both worst points lie at the west edge, at the mouths of channels A (VDD)
-and B (VSS). The drop of the ECO revision is not measured, because that
-revision has no final database (runs/016-corridor.rst).
+and B (VSS).
 
 6.5 Clock trees
 ---------------
@@ -459,60 +468,86 @@ extracted slow corner of run 007. The platform's clock wire reads long clock net
 three times slower than their extraction, which would leave far sinks
 untrimmed. The routed repair later puts an ``sg13g2_buf_8`` amid the sinks of
 any driver that leaves a clock pin over 150 ps of slew at the typical
-corner. The steps acted in run 014 as below.
+corner. The steps acted in run 019 as below.
 
 ================  =========================================================
-Step              Run 014
+Step              Run 019
 ================  =========================================================
-1                 15 clock nets led round the stacks
-2                 1 leaf buffer removed
-3                 8 far buffers moved
-4                 3 nets split
-5                 12 sinks moved, 6 sinks without a buffer in reach
-6                 2,293, 1,460 and 568 sinks delayed, then none
+1                 16 clock nets led round the macro stacks
+2                 1 leaf buffers behind a stack buffer removed
+3                 12 far stack buffers moved towards their pins
+4                 4 clock nets split for the fanout limit of 8
+5                 5 late sinks of core_clk moved to an earlier clock buffer (99th percentile 2.333 ns)
+6                 pass 1: 2095 early sinks of core_clk delayed; pass 2: 797 early sinks of core_clk delayed; pass 3: 157 early sinks of core_clk delayed; pass 4: 0 early sinks of core_clk delayed
 ================  =========================================================
 
-The clock-tree cells of the final database of run 014 are listed below. The
-ECO scripts leave every one of them in place.
+The clock-tree cells of the base's final database of run 019 are listed
+below, counted by the drivers of clock nets and by name. The ECO leaves
+every one of them in place; sign-off's frozen check of ``slc_eco`` finds
+the clock tree unchanged.
 
 ======================================  ==================  ======
 Cells                                   Cell                Count
 ======================================  ==================  ======
 Clock gates                             sg13g2_slgcp_1      27
-Tree buffers                            sg13g2_buf_16       781
+Tree buffers                            sg13g2_buf_16       771
 Long-wire buffer of the builder         sg13g2_buf_16       1
-Delay buffers of the builder            sg13g2_buf_16       83
-Buffers round the stacks (step 1)       sg13g2_buf_16       30
-Fanout split (step 4)                   sg13g2_buf_8        8
-Early-sink trim (step 6)                sg13g2_buf_4        1,354
+Delay buffers of the builder            sg13g2_buf_16       78
+Buffers round the stacks (step 1)       sg13g2_buf_16       32
+Fanout split (step 4)                   sg13g2_buf_8        10
+Early-sink trim (step 6)                sg13g2_buf_4        907
 Slew buffers of the routed repair       sg13g2_buf_8        6
-Dummy loads of the builder              inverters, buffers  146
+Dummy loads of the builder              inverters, buffers  153
 ======================================  ==================  ======
 
 Insertion delay and skew are measured by ``make check-clock`` over every
 sink, SRAM clock pins included, on the extracted final database. It reads
 sign-off's cell libraries and wire capacitance scaling (1.12 at the slow and
 0.88 at the fast corner), without derates. The typical corner is not
-measured. The results of the base are given below against the limits of
-2.7 ns insertion delay and 0.6 ns skew.
+measured. The results of both revisions of run 019 are given below
+against the limits of 2.7 ns insertion delay and 0.6 ns skew.
 
-==========  ======  =====  ========================  ========
-Domain      Corner  Sinks  Earliest / latest sink    Skew
-                           (run 014)                 (run 014)
-==========  ======  =====  ========================  ========
-core_clk    slow    2,714  1.949 / 2.387             0.438
-core_clk    fast    2,714  0.848 / 1.086             0.238
-hclk        slow    137    0.544 / 0.567             0.023
-hclk        fast    137    0.227 / 0.238             0.011
-==========  ======  =====  ========================  ========
+.. list-table:: Insertion delay and skew, run 019 (ns)
+   :header-rows: 1
 
-Figures are in ns. In run 014 the SRAM clock pins arrive between 2.129 and
-2.229 ns at the slow corner and between 0.924 and 0.991 ns at the fast one.
-The latest ``core_clk`` sink, ``u_align.cand_select_q[10]``, is one that
-step 5 moved to a buffer on the far side of the pT macros, since that step
-checks distance and not the macros in between. The clock trees of the ECO
-revision are not measured, because that revision has no final database
-(runs/016-corridor.rst).
+   * - Domain
+     - Corner
+     - Sinks
+     - Earliest / latest, base
+     - Earliest / latest, ECO
+     - Skew, base / ECO
+   * - core_clk
+     - slow
+     - 2,714
+     - 1.912 / 2.409
+     - 1.930 / 2.426
+     - 0.497 / 0.496
+   * - core_clk
+     - fast
+     - 2,714
+     - 0.839 / 1.066
+     - 0.850 / 1.071
+     - 0.227 / 0.222
+   * - hclk
+     - slow
+     - 137
+     - 0.577 / 0.592
+     - 0.577 / 0.592
+     - 0.015 / 0.015
+   * - hclk
+     - fast
+     - 137
+     - 0.237 / 0.248
+     - 0.237 / 0.248
+     - 0.011 / 0.011
+
+Figures are in ns. In the base the SRAM clock pins arrive within
+2.081-2.184 ns at the slow corner and within
+0.907-0.993 ns at the fast one. The ECO's clock arrivals
+differ from the base's only through the wires beside the clock nets
+(runs/eco/clock_tree_difference.txt). Step 5 checks distance and not the
+macros in between, so a sink it moves can hang on a buffer on the far side
+of the pT macros.
 
 7 Timing budgets
 ================

@@ -116,3 +116,49 @@ estimate (24 resized, 6 buffers), 3 hold buffers, 41 cells changed, 89
 nets to route again. Since one round does not reach zero, commit
 ``d937223`` gives the ECO four repair rounds in place of two, each on the
 last one's extraction, passing its input on once setup reads +0.010 ns.
+
+4. The ECO's trial chain on the base of section 1
+=================================================
+
+Stages of commit ``f7c520c`` (two repair rounds) on a copy of section 1's
+final database, then the rounds 4 and 5 of commit ``0f9f019`` on a copy of
+its third stage (flow timing on the extraction):
+
+.. code-block:: text
+
+   stage      setup      TNS       hold     cells changed  nets  router passes
+   1_move     -0.561     -3.797    +0.015   764            868   20
+   2_repair   -0.177     -0.742    +0.055   41             89    antennas 5, then 0
+   3_repair   -0.108     -0.137    +0.055   11             26    5
+   4_repair   +0.004     0         +0.054   3              8     clean
+   5_repair   nothing changed (setup +0.004 under the +0.010 mark, no
+              path outside the trees missing)
+
+In the third stage the repair's buffering failed on every base path
+(35 times RSZ-0075, makeBufferedNet): a buffer takes some of a net's
+loads, and the side loads of the opened paths were frozen. Commit
+``0f9f019`` opens the combinational cells that an open net drives; in the
+fourth stage the failures fell to one and the estimate reached +0.004 ns
+with three cells resized.
+
+``signoff run signoff/slc_eco.toml -j 4`` on the two-round chain's final
+database (fill and GDS of ``f7c520c``), by hand:
+
+.. code-block:: text
+
+   SIGNOFF FAIL slc_eco: 29 passed; failed: slack, record
+   slack   setup func slow -0.107 ns (3 of 6,448 endpoints, 0.137 ns in
+           all, u_align.segment_q[112]_reg to u_match_a.pass_q[83]_reg);
+           41 of 42 items pass; hold +0.055 ns fast
+   record  runs/signoff.csv has no row for slc_eco yet
+   frozen  7 of 7 pass: ports, logic, clock_tree, pins, pin_order,
+           outline, listed; cells added 14, removed 0, resized 38, moved
+           501; nets rerouted 1,366
+   goals   eco_disturbance 553 (at most 2,000)
+   IR      19.3 mV (1.61%) VDD, 16.6 mV (1.39%) VSS; power 64.6 mW
+   drc, lvs, antenna, equiv, rtl, electrical, gatesim pass
+
+The ECO's own checks passed on it (``make checks-eco``): eight chains
+shift, the floorplan check with the ECO's pin sides, and the clock trees
+against the base's: core_clk +0.011 to +0.012 ns later at the slow corner
+(skew +0.001), +0.004 to +0.005 at the fast one; hclk within 0.003 ns.

@@ -161,3 +161,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0 (router's checker and the kit's deck); ECO trial 0 after 20 passes
      - 45.6% at floorplan
+   * - 019-clean-run
+     - Both revisions from one clean make signoff (commit 0f9f019): slc SIGNOFF PASS, slc_eco SIGNOFF PASS; own checks and views of both
+     - slc +0.098, slc_eco +0.007 (sign-off, slow)
+     - slc 0; slc_eco 0 at every corner and mode
+     - slc +0.049, slc_eco +0.059 (sign-off, fast)
+     - 0 at global route
+     - 0 and 0 (kit's deck)
+     - 45.6% at floorplan

@@ -66,12 +66,30 @@ STAMP    := sh flow/stamp.sh
 COMMON   := flow/common.tcl flow/stamp.sh
 FLOW_SDC := flow/slc_flow.sdc $(FUNC_SDC)
 
+# Wall-time budget of one make call, in minutes from its start; recursive
+# calls keep the first one's end. Every layout stage and sign-off run is
+# stopped when it ends (flow/watch.py, FLW-0302). A session has eight
+# hours and lands within six; a clean make signoff took 3 h 17 min in run
+# 019, and 6 h 52 min where a repair round's router stalled.
+BUDGET_MINUTES ?= 300
+ifndef FLOW_DEADLINE
+FLOW_DEADLINE := $(shell echo $$(( $$(date +%s) + $(BUDGET_MINUTES) * 60 )))
+endif
+export FLOW_DEADLINE
+# A detailed-route call whose violations have not fallen below their
+# lowest for this many passes stops its stage (flow/watch.py, FLW-0301).
+ROUTE_STALL_PASSES ?= 10
+# watch.py LOG REPORTS: runs the rest of the line with its log in LOG and
+# the router's per-pass reports read from REPORTS.
+WATCH = python3 flow/watch.py --stall $(ROUTE_STALL_PASSES) --deadline $(FLOW_DEADLINE) --log $(1) $(if $(2),--drc-dir $(2)) --
+
 # Runs a stage script and keeps its log and run time.
 define run_stage
 	@mkdir -p $(LOGS) $(FLOW_BUILD)/reports
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(OPENROAD) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	$(call WATCH,$(LOGS)/$(1).log,$(FLOW_BUILD)/reports) $(OPENROAD) flow/$(2).tcl \
+	    || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt
 endef
 
@@ -354,14 +372,15 @@ SIGNOFF_ARGS       ?=
 signoff: gds pin-order-slc
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
-	{ signoff run signoff/slc.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; \
+	{ $(call WATCH,$(LOGS)/signoff.log,) signoff run signoff/slc.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS); \
 	  echo $$? > $(LOGS)/signoff_status.txt; } & \
 	status=0; $(MAKE) --no-print-directory eco pin-order-slc_eco || status=1; \
 	wait; cat $(LOGS)/signoff.log; \
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt; \
 	if [ $$status -eq 0 ]; then \
 	    start=$$(date +%s); \
-	    signoff run signoff/slc_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	    $(call WATCH,$(LOGS)/signoff_eco.log,) signoff run signoff/slc_eco.toml --out $(ECO_SIGNOFF_OUT) \
+	        -j $(THREADS) $(SIGNOFF_ARGS) || status=1; cat $(LOGS)/signoff_eco.log; \
 	    echo "signoff_eco $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt; \
 	fi; \
 	echo $$status > $(LOGS)/signoff_eco_status.txt

@@ -15,7 +15,8 @@ define run_eco_stage
 	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
 	@echo "== eco $(1)"
 	@start=$$(date +%s); \
-	FLOW_BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) $(OPENROAD) eco/$(2).tcl > $(ECO_LOGS)/$(1).log 2>&1 \
+	FLOW_BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) $(call WATCH,$(ECO_LOGS)/$(1).log,$(ECO_BUILD)/reports) \
+	    $(OPENROAD) eco/$(2).tcl \
 	    || { tail -20 $(ECO_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/runtime.txt
 endef
@@ -100,6 +101,9 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def2gds.py
 # ----------------------------------------------------------------------------
 # Records
 # ----------------------------------------------------------------------------
+# Sign-off summaries without the build machine's log folder, and without
+# the lock check's N/A line of a checkout that has no lock beside it.
+SIGNOFF_LOG_FILTER := sed -e 's/; logs in .*$$//' -e '/^N\/A  *lock /d'
 # The ECO's layout picture and short excerpts of its timing, sign-off
 # (slack, IR drop, frozen check, goals) and clock-tree difference go to
 # runs/eco; the base's sign-off excerpt goes to runs/route. Both need their
@@ -119,3 +123,21 @@ publish-eco: $(ECO_BUILD)/6_final.gds
 	python3 scripts/signoff_excerpt.py --report $(SIGNOFF_OUT)/report.json \
 	    --title "Sign-off excerpt of slc, written by scripts/signoff_excerpt.py from $(SIGNOFF_OUT)/report.json" \
 	    --output runs/route/signoff_excerpt.txt
+	$(SIGNOFF_LOG_FILTER) $(LOGS)/signoff.log > runs/route/signoff.txt
+	$(SIGNOFF_LOG_FILTER) $(LOGS)/signoff_eco.log > runs/eco/signoff.txt
+	$(CHECK_OPENROAD) -python scripts/eco_changes.py -- $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb \
+	    runs/eco/cell_changes.txt > $(ECO_LOGS)/eco_changes.log 2>&1 || { tail -5 $(ECO_LOGS)/eco_changes.log; exit 1; }
+
+# The release runs of both revisions, from the repository with the lock
+# beside it, each in a folder of its own; their summaries go to runs/.
+.PHONY: publish-release
+publish-release:
+	@mkdir -p $(LOGS)
+	status=0; \
+	signoff run signoff/slc.toml --release --out build/signoff/slc_release -j $(THREADS) \
+	    > $(LOGS)/release.log 2>&1 || status=1; \
+	signoff run signoff/slc_eco.toml --release --out build/signoff/slc_eco_release -j $(THREADS) \
+	    > $(LOGS)/release_eco.log 2>&1 || status=1; \
+	$(SIGNOFF_LOG_FILTER) $(LOGS)/release.log > runs/route/release.txt; \
+	$(SIGNOFF_LOG_FILTER) $(LOGS)/release_eco.log > runs/eco/release.txt; \
+	tail -n 1 runs/route/release.txt runs/eco/release.txt; exit $$status

@@ -34,13 +34,32 @@ foreach net $tree_nets {
 # ----------------------------------------------------------------------------
 # Slew and capacitance misses count by the driver of their net. Only those
 # inside the small-wheel trees are the ECO's; any other stops the round.
-proc violating_drivers {check} {
+#
+# A driver inside the trees counts as over its limit from a tenth below
+# it. Sign-off extracts every net with the coupling of its final
+# neighbours, while a round reads the wires of its own input, and later
+# rounds route new wires beside the trees: in a clean build of release 1.0
+# the rounds passed the input buffer of sw_frame[316], an sg13g2_buf_1,
+# which sign-off read at 300.6 fF against its 300 fF limit. The base's
+# rounds hold the nets that reach a macro to the same tenth
+# (flow/route_eco.tcl), where one round's wires moved an SRAM output by 4%.
+set limit_margin 0.1
+proc limit_drivers {check nets} {
     utl::redirectStringBegin
-    report_check_types $check -violators
+    if {[llength $nets] == 0} {
+        report_check_types $check -violators
+    } else {
+        foreach net $nets {
+            report_check_types $check -net $net -digits 5
+        }
+    }
     set text [utl::redirectStringEnd]
     set drivers {}
     foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+        if {![regexp {^(\S+)\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+) \((VIOLATED|MET)\)} $line -> name limit slack]} {
+            continue
+        }
+        if {[llength $nets] > 0 && $slack >= $::limit_margin * $limit} {
             continue
         }
         set net [get_nets -of_objects [get_pins $name]]
@@ -53,7 +72,28 @@ proc violating_drivers {check} {
     return [lsort -unique $drivers]
 }
 
-set drivers [lsort -unique [concat [violating_drivers -max_slew] [violating_drivers -max_capacitance]]]
+set tree_sta_nets {}
+foreach net $tree_nets {
+    # A pin's own net, which the port drives, has its port budget.
+    set driven 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driven 1
+        }
+    }
+    if {$driven} {
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net] != 1} {
+            utl::error FLW 241 "tree net [$net getName] is not one timing net"
+        }
+        lappend tree_sta_nets $sta_net
+    }
+}
+set drivers {}
+foreach check {-max_slew -max_capacitance} {
+    lappend drivers {*}[limit_drivers $check {}] {*}[limit_drivers $check $tree_sta_nets]
+}
+set drivers [lsort -unique $drivers]
 foreach name $drivers {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
     if {![dict exists $in_tree [$net getName]]} {
@@ -63,10 +103,11 @@ foreach name $drivers {
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set antennas    [check_antennas -report_file $reports/eco_${out_stage}_antennas_before.txt]
-utl::info FLW 232 [format "before the round: setup %.3f ns, hold %.3f ns, %d drivers over a slew or capacitance limit, %d antenna nets" \
+utl::info FLW 232 [format "before the round: setup %.3f ns, hold %.3f ns, %d drivers over a slew or capacitance limit or within a tenth of it, %d antenna nets" \
     $worst_setup $worst_hold [llength $drivers] $antennas]
 # Setup counts as repaired from +0.010 ns, as in the base's rounds.
-if {$worst_setup >= 0.010 && $worst_hold >= 0 && [llength $drivers] == 0 && $antennas == 0} {
+set setup_floor 0.010
+if {$worst_setup >= $setup_floor && $worst_hold >= 0 && [llength $drivers] == 0 && $antennas == 0} {
     utl::info FLW 233 "nothing to repair: $out_stage is $in_stage"
     save_stage $out_stage
     file copy -force $::build/$in_stage.spef $::build/$out_stage.spef
@@ -111,12 +152,15 @@ foreach name $drivers {
         }
     }
 }
-lassign [slowed_base_paths $in_tree] slowed_nets slowed_insts
+lassign [slowed_base_paths $in_tree $setup_floor] slowed_nets slowed_insts
 set open_nets [concat $tree_nets $slowed_nets]
 freeze_outside $block $open_nets [lsort -unique [concat $tree_insts $slowed_insts [side_loads $open_nets]]]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -skip_buffer_removal
 thaw $block
+# The nets that the round routes again get their diodes before routing,
+# as in the move stage: the far loads of each changed cell's nets.
+insert_load_diodes $block [nets_of_cells [changed_cells $block $before]] 300 eco_${out_stage}
 legalize_changed $block $before
 
 # ----------------------------------------------------------------------------
@@ -124,13 +168,22 @@ legalize_changed $block $before
 # ----------------------------------------------------------------------------
 route_changed $block $before $out_stage
 
+# A net that still breaks the ratio on its detailed wires gets diodes and
+# no jumpers. In a clean build of release 1.0 this round's router kept
+# one Metal5 short for 43 passes after repair_antennas. That command
+# inserts jumpers by default (GRT-0302, as the base's global route stage
+# logs): it lifts a stretch of a net's global route a layer up, and the
+# detailed router must then fit that stretch on the upper layer among
+# wires that stay in place; Metal5 is the top routing layer, with nothing
+# above to escape to. A diode beside the gate needs only a short local
+# connection on the lower layers.
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $reports/eco_${out_stage}_antennas_$round.txt]
     utl::info FLW 235 "antenna round $round: $violations nets over the ratio"
     if {$violations == 0} {
         break
     }
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
     check_placement
     global_connect
     detail_route_eco $out_stage

@@ -34,21 +34,32 @@ proc changed_cells {block before} {
 # repeaters halfway along the wires overflowed global routing in the
 # corridor below the notch (GRT-0232). So each load pin more than min_um
 # from its driver gets an sg13g2_antennanp beside it before the round
-# routes; the legalizer places it with the new cells. Returns the new
-# cells' names.
-proc insert_load_diodes {block tree_nets min_um prefix} {
+# routes; the legalizer places it with the new cells. The move stage does
+# this for the trees, and each repair round for the nets of the cells it
+# changed, which it routes again. A load with a diode of its own net
+# within 20 um (one from the base's antenna repair or an earlier round)
+# gets none. Only signal nets with a driving cell get diodes. Returns the
+# new cells' names.
+proc insert_load_diodes {block nets min_um prefix} {
     set dbu [$block getDbUnitsPerMicron]
     set limit [expr {$min_um * $dbu}]
+    set near [expr {20 * $dbu}]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     if {$master eq "NULL"} {
         utl::error FLW 226 "no master sg13g2_antennanp"
     }
     set added {}
-    foreach net $tree_nets {
+    foreach net $nets {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
         set driver "NULL"
+        set diodes {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
+            } elseif {[[$iterm getInst] getMaster] eq $master} {
+                lappend diodes [[$iterm getInst] getLocation]
             }
         }
         # A pin's own net ends at its input buffer beside the pin.
@@ -57,23 +68,49 @@ proc insert_load_diodes {block tree_nets min_um prefix} {
         }
         lassign [$driver getAvgXY] found dx dy
         foreach load [$net getITerms] {
-            if {![$load isInputSignal] || [[$load getInst] getMaster] eq $master} {
+            set inst [$load getInst]
+            if {![$load isInputSignal] || [$inst getMaster] eq $master} {
                 continue
             }
             lassign [$load getAvgXY] found lx ly
             if {abs($lx - $dx) + abs($ly - $dy) <= $limit} {
                 continue
             }
+            # A load that a diode of its net already stands beside keeps it.
+            lassign [$inst getLocation] x y
+            set covered 0
+            foreach place $diodes {
+                if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $near} {
+                    set covered 1
+                }
+            }
+            if {$covered} {
+                continue
+            }
             set diode [odb::dbInst_create $block $master ${prefix}_diode_[expr {[llength $added] + 1}]]
-            lassign [[$load getInst] getLocation] x y
             $diode setLocation [expr {$x - [$master getWidth]}] $y
             $diode setPlacementStatus PLACED
             [$diode findITerm A] connect $net
+            lappend diodes [list $x $y]
             lappend added [$diode getName]
         }
     }
-    utl::info FLW 227 "[llength $added] antenna diodes at small-wheel loads more than $min_um um from their driver"
+    utl::info FLW 227 "$prefix: [llength $added] antenna diodes at loads more than $min_um um from their driver"
     return $added
+}
+
+# The signal nets of the given cells
+proc nets_of_cells {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
 }
 
 # Legalizes the given cells with every other cell locked in place.
@@ -125,19 +162,24 @@ proc freeze_outside {block nets insts} {
 }
 
 # Setup paths outside the small-wheel trees that miss after the ECO's
-# routing. Their own wires keep their shapes, but the moved nets' new
-# wires run beside them and add coupling capacitance: on a trial base a
-# sector A path through the corridor below the notch went from +0.002 to
-# -0.533 ns, its 473 um net from a nor4 unchanged. A round opens the
-# combinational cells and the data nets of each such path to sizing and
-# buffering; its registers, the macros and the clock tree stay closed.
-# Returns the cells' names and the nets, as small_wheel_trees does.
-proc slowed_base_paths {in_tree} {
+# routing, or come within the rounds' setup floor of missing. Their own
+# wires keep their shapes, but the moved nets' new wires run beside them
+# and add coupling capacitance: on a trial base a sector A path through
+# the corridor below the notch went from +0.002 to -0.533 ns, its 473 um
+# net from a nor4 unchanged. A round opens the combinational cells and the
+# data nets of each such path to sizing and buffering; its registers, the
+# macros and the clock tree stay closed. Paths between zero and the floor
+# open too: in run 019 the ECO's worst path (u_align.segment_q[49] to
+# u_match_a.pass_q[73]) stayed at +0.007 ns, a base path that the rounds
+# opened only once it missed while they counted setup as repaired from
+# +0.010 ns. Returns the cells' names and the nets, as small_wheel_trees
+# does.
+proc slowed_base_paths {in_tree floor} {
     set insts [dict create]
     set nets [dict create]
     set ends 0
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
-            -endpoint_path_count 1 -slack_max 0.0] {
+            -endpoint_path_count 1 -slack_max $floor] {
         # The path's pins run from the endpoint back to the clock source:
         # the data part ends at the launching register's clock pin.
         set data {}
@@ -175,7 +217,7 @@ proc slowed_base_paths {in_tree} {
             }
         }
     }
-    utl::info FLW 225 "$ends setup endpoints outside the small-wheel trees miss: [dict size $insts] cells and [dict size $nets] nets on their paths open to repair"
+    utl::info FLW 225 "$ends setup endpoints outside the small-wheel trees below +$floor ns: [dict size $insts] cells and [dict size $nets] nets on their paths open to repair"
     return [list [dict values $nets] [dict keys $insts]]
 }
 
@@ -283,7 +325,7 @@ proc route_changed {block before stage {pins_moved 0}} {
 # beside the notch's corner at a limit of sixteen passes, down from 27 in
 # the three passes before; the router stops by itself once it is clean.
 proc detail_route_eco {stage} {
-    detailed_route -output_drc $::reports/eco_${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::reports/eco_${stage}_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
     require_clean_routing $stage
 }
 

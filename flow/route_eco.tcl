@@ -405,24 +405,26 @@ foreach inst [$block getInsts] {
 utl::info FLW 111 "ECO: $added cells added, $resized resized, $moved moved; $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${out_stage}_congestion.rpt
 
-detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # ----------------------------------------------------------------------------
 # Antennas on the detailed wires
 # ----------------------------------------------------------------------------
 # The global route's repair predicted none of the 55 nets that the detailed
 # wires broke the rule on (run 006); here the check reads the real wires,
-# and each round of diodes is routed in.
+# and each round of diodes is routed in. The repair inserts diodes only,
+# no jumpers: a jumper lifts a stretch of a routed net a layer up, which
+# the router must fit among wires that stay in place (eco/repair.tcl).
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $reports/${out_stage}_antennas_$round.txt]
     utl::info FLW 112 "antenna round $round: $violations nets over the ratio"
     if {$violations == 0} {
         break
     }
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
     check_placement
     global_connect
-    detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 }
 check_antennas -report_file $reports/${out_stage}_antennas.txt
 

@@ -160,14 +160,17 @@ signoff/pending holds no row: every check of both revisions passes.
   its last two rounds changed nothing and it ends at +0.007 ns. Two builds of one commit differ by some tens of
   picoseconds (run 018: +0.001 ns in one build of the same base scripts),
   so a rebuild can land either side of these figures.
-- The ECO's repair may size and buffer base cells outside the small-wheel
-  trees: the combinational cells of base paths that miss after its
-  routing, and the cells that their nets drive. The moved nets' wires add
-  coupling to routed base wires beside them (run 018: a sector A path went
-  from +0.002 to -0.533 ns with its own wires unchanged). Registers,
-  macros and the clock tree stay closed, and the frozen check holds them.
-  This reads the issue's "repairs only what the moved pins pull" as
-  including what the moved pins' wires slow.
+- The ECO's repair scope is a decision of this design: besides the
+  small-wheel trees (the pins' input cells, their repeaters and hold
+  cells), its rounds may size and buffer the combinational cells of base
+  paths that miss after its routing or come within +0.010 ns of missing,
+  and the cells that those paths' nets drive. The reason is that the
+  moved nets' wires add coupling to routed base wires beside them (run
+  018: a sector A path went from +0.002 to -0.533 ns with its own wires
+  unchanged), and such a path can be mended only on its own cells or by
+  moving the new wires, which the corridor below the notch has no room
+  for. Registers, macros and the clock tree stay closed, and the frozen
+  check holds them.
 - The late-sink move of the clock trim ignores the macros between a sink
   and its new buffer; the latest core_clk sink comes from it
   (runs/011-clock-skew.rst).

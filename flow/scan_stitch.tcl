@@ -204,8 +204,19 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     $gate setPlacementStatus PLACED
 }
 
-# Tie cells that drove only scan ports are removed with their nets.
-foreach net [lsort -unique $stale_nets] {
+# Tie cells that drove only scan ports are removed with their nets, in the
+# order of the nets' names. An odb object's handle in Tcl holds its memory
+# address, and sorting the handles ordered the removals by address, which
+# follows the size of the process environment: from one global placement,
+# this stage wrote different databases with 200 more bytes of environment,
+# the same layout with other object ids, and the stages after it then
+# parted (runs 018 and 019, and runs/020-repeatable.rst).
+set stale_by_name [dict create]
+foreach net $stale_nets {
+    dict set stale_by_name [$net getName] $net
+}
+foreach name [lsort [dict keys $stale_by_name]] {
+    set net [dict get $stale_by_name $name]
     if {[llength [$net getBTerms]] > 0} {
         continue
     }

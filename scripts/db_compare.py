@@ -79,12 +79,19 @@ def def_statements(path):
     return header, sections
 
 
+CONNECTION = re.compile(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)")
+
+
 def split_net(body):
     """A net's connections and its routing."""
     cut = body.find(" + ")
     if cut < 0:
         return body, ""
     return body[:cut], body[cut:]
+
+
+def connection_set(head):
+    return sorted(CONNECTION.findall(head))
 
 
 def compare(a_path, b_path, out):
@@ -109,11 +116,18 @@ def compare(a_path, b_path, out):
         only_a = sorted(set(a_items) - set(b_items))
         only_b = sorted(set(b_items) - set(a_items))
         common = sorted(set(a_items) & set(b_items))
-        if name == "NETS":
-            connections = [n for n in common if split_net(a_items[n])[0] != split_net(b_items[n])[0]]
-            routing = [n for n in common if n not in set(connections) and a_items[n] != b_items[n]]
+        if name in ("NETS", "SPECIALNETS"):
+            # A net's connections are compared as a set: their order in the
+            # DEF follows the objects' ids, which say nothing of the layout.
+            connections = [n for n in common
+                           if connection_set(split_net(a_items[n])[0]) != connection_set(split_net(b_items[n])[0])]
+            routing = [n for n in common if n not in set(connections)
+                       and split_net(a_items[n])[1] != split_net(b_items[n])[1]]
+            order = [n for n in common if n not in set(connections) and n not in set(routing)
+                     and a_items[n] != b_items[n]]
             changed = connections + routing
-            detail = f", {len(connections)} in connections, {len(routing)} in routing only"
+            detail = (f", {len(connections)} in connections, {len(routing)} in routing only;"
+                      f" {len(order)} list the same connections in another order")
         else:
             changed = [n for n in common if a_items[n] != b_items[n]]
             detail = ""

@@ -43,7 +43,17 @@ if {$row_end == 0} {
     utl::error FLW 210 "no rows beside the notch's east-facing edge"
 }
 
+# The base's antenna diodes on those nets go with them. The base's repair
+# put them beside the input cells where these stood; left there, a diode
+# holds the pin's net on a leg back to the old place. In a clean build of
+# release 1.0 the net of sw_frame[138] so ran from the new pin 250 um
+# back to a diode below the notch, broke the antenna ratio, and after the
+# first repair round's diodes the router kept one Metal5 short at the
+# notch's corner between it and segment_frame[95] for 43 passes. The nets
+# from a pin to its input buffer then span the pin's column only, for any
+# base: every cell on them stands beside the pin.
 set pulled {}
+set diodes_pulled 0
 set index 0
 foreach name [small_wheel_pin_order] {
     set column_x [expr {$row_end - round((2.0 + 6.0 * ($index % 8)) * $dbu)}]
@@ -55,6 +65,12 @@ foreach name [small_wheel_pin_order] {
         set next "NULL"
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                $inst setLocation [expr {$column_x - [[$inst getMaster] getWidth]}] $pin_y
+                lappend pulled $inst
+                incr diodes_pulled
+                continue
+            }
             if {![$iterm isInputSignal] || ![is_repeater [$inst getMaster]]} {
                 continue
             }
@@ -71,7 +87,7 @@ foreach name [small_wheel_pin_order] {
         set net $next
     }
 }
-utl::info FLW 211 "[llength $pulled] input cells pulled to their pins"
+utl::info FLW 211 "[llength $pulled] input cells pulled to their pins, $diodes_pulled of them the base's antenna diodes"
 legalize_unlocked $block $pulled
 
 # ----------------------------------------------------------------------------

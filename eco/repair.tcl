@@ -168,22 +168,13 @@ legalize_changed $block $before
 # ----------------------------------------------------------------------------
 route_changed $block $before $out_stage
 
-# A net that still breaks the ratio on its detailed wires gets diodes and
-# no jumpers. In a clean build of release 1.0 this round's router kept
-# one Metal5 short for 43 passes after repair_antennas. That command
-# inserts jumpers by default (GRT-0302, as the base's global route stage
-# logs): it lifts a stretch of a net's global route a layer up, and the
-# detailed router must then fit that stretch on the upper layer among
-# wires that stay in place; Metal5 is the top routing layer, with nothing
-# above to escape to. A diode beside the gate needs only a short local
-# connection on the lower layers.
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $reports/eco_${out_stage}_antennas_$round.txt]
     utl::info FLW 235 "antenna round $round: $violations nets over the ratio"
     if {$violations == 0} {
         break
     }
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
     check_placement
     global_connect
     detail_route_eco $out_stage

@@ -76,7 +76,7 @@ named by their plusargs (see tb/README.rst).
      - The ECO's disturbance is measured by an own script
      - Minor
      - A goal on the frozen check's figures in the ECO's sign-off configuration.
-     - ECO sign-off run: eco_disturbance 536 of 2,000 (run 019)
+     - ECO sign-off run: eco_disturbance 536 of 2,000 (run 019), 553 (run 020); with the antenna diodes, which the frozen check leaves out, 805 (run 020, scripts/eco_changes.py)
    * - DR-12
      - Metal5 straps cannot feed the Metal1 rails
      - Minor

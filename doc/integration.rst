@@ -21,8 +21,11 @@ The outline is an L with a bounding box of 2173.44 x 1810.62 um. The notch of
 1049.76 x 903.42 um at the north-east corner is left for the small-wheel link
 receiver, and its concave corner is at (1123.68, 907.20). Coordinates are in
 um from the south-west corner of the die. The figures below are those of
-run 019, the one clean run that built and signed off both revisions
-(commit ``0f9f019``, runs/019-clean-run.rst).
+run 019, the clean run of release 1.0 (commit ``0f9f019``,
+runs/019-clean-run.rst), except where run 020 is named. Release 1.0.1
+(run 020, runs/020-repeatable.rst) has the same floorplan, pins and pin
+order; its routed figures are in the README and in that record, and
+differ from run 019's by some picoseconds and cells.
 
 2 Revisions
 ===========
@@ -58,10 +61,10 @@ revisions are given below.
      - 4.2 ns
    * - Standard cells added, resized or moved against the base
      - None
-     - 536 by sign-off's frozen check (limit 2,000): 26 added, 0 removed, 18 resized, 492 moved; 1,304 nets rerouted
+     - Run 020: 553 by sign-off's frozen check (limit 2,000): 32 added, 0 removed, 26 resized, 495 moved; 1,336 nets rerouted. The frozen check leaves out the antenna diodes: with the 247 added and 13 moved, 805 of 2,000 (scripts/eco_changes.py, runs/eco/cell_changes.txt)
    * - Sign-off
-     - Run 019, SIGNOFF PASS
-     - Run 019, SIGNOFF PASS
+     - Runs 019 and 020, SIGNOFF PASS
+     - Runs 019 and 020, SIGNOFF PASS
 
 Everything else is to be identical in both revisions: the function (the
 ECO must be proved equivalent to the frozen RTL), the eight macros and their

@@ -214,8 +214,10 @@ Coordinates are in um from the south-west corner of the die. The outline,
 macros, channels and pins below are those of the current floorplan, with
 the notch narrowed to the small-wheel pin row (run 016). The routed
 figures (cell counts, power grid drop, clock trees) are those of run 019,
-the clean run of both revisions (commit ``0f9f019``,
-runs/019-clean-run.rst).
+the clean run of release 1.0 (commit ``0f9f019``,
+runs/019-clean-run.rst). Release 1.0.1 (run 020, runs/020-repeatable.rst)
+keeps the floorplan and pins; its routed figures are in the README and
+that record.
 
 6.1 Outline
 -----------

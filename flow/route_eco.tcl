@@ -413,11 +413,11 @@ detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -dr
 # The global route's repair predicted none of the 55 nets that the detailed
 # wires broke the rule on (run 006); here the check reads the real wires,
 # and each round of diodes is routed in. The repair may insert jumpers as
-# well as diodes. With diodes only (-diode_only, as the ECO's rounds repair)
-# stage 5_3 found 71 nets over the ratio after its route and still 4 and 2
-# after two rounds of diodes (69, 2 and 0 with jumpers), and the next
-# round's global route stopped with GRT-0232 (run 020). The base's rounds
-# have routed their jumpers clean in every run so far.
+# well as diodes. With diodes only (-diode_only) stage 5_3 found 71 nets
+# over the ratio after its route and still 4 and 2 after two rounds of
+# diodes (69, 2 and 0 with jumpers), and the next round's global route
+# stopped with GRT-0232 (run 020). The base's rounds have routed their
+# jumpers clean in every run so far.
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $reports/${out_stage}_antennas_$round.txt]
     utl::info FLW 112 "antenna round $round: $violations nets over the ratio"

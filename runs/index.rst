@@ -169,3 +169,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0 and 0 (kit's deck)
      - 45.6% at floorplan
+   * - 020-repeatable
+     - Repeatable builds (scan stitching no longer orders by address; two builds identical through slc_eco's final database), the ECO's pin-net diodes pulled with the input cells, stall limit and time budget; release 1.0.1 build of 6fae89c in two calls of make: slc SIGNOFF PASS, slc_eco SIGNOFF PASS
+     - slc +0.112, slc_eco +0.029 (sign-off, slow)
+     - slc 0; slc_eco 0 at every corner and mode
+     - slc +0.052, slc_eco +0.054 (sign-off, fast)
+     - 0 at global route
+     - 0 and 0 (kit's deck)
+     - 45.6% at floorplan

@@ -3,36 +3,36 @@ slc,bench_cycles_per_crossing,3
 slc,bench_latency_cycles,8
 slc,bench_stream_end_ns,1.04794e+06
 slc,bench_stream_start_ns,1.04032e+06
-slc,cell_area_um2,602633
+slc,cell_area_um2,602609
 slc,core_area_um2,3.90153e+06
 slc,die_area_um2,3.93527e+06
-slc,excepted_endpoints,932
+slc,excepted_endpoints,934
 slc,exceptions,16
-slc,hold_slack_ns,0.049073
+slc,hold_slack_ns,0.051762
 slc,latency_spread_cycles,0
 slc,max_delays_ns,8
 slc,period_ns,8.3167
-slc,power_mw,63.2479
-slc,setup_slack_ns,0.098256
+slc,power_mw,63.248
+slc,setup_slack_ns,0.111728
 slc,synth_cells,35862
-slc,timed_endpoints,13822
-slc,wire_length_um,4.17019e+06
+slc,timed_endpoints,13823
+slc,wire_length_um,4.16919e+06
 slc_eco,bench_cycles_per_crossing,3
 slc_eco,bench_latency_cycles,8
 slc_eco,bench_stream_end_ns,1.04794e+06
 slc_eco,bench_stream_start_ns,1.04032e+06
-slc_eco,cell_area_um2,604794
+slc_eco,cell_area_um2,604669
 slc_eco,core_area_um2,3.90153e+06
 slc_eco,die_area_um2,3.93527e+06
-slc_eco,eco_disturbance,536
-slc_eco,excepted_endpoints,932
+slc_eco,eco_disturbance,553
+slc_eco,excepted_endpoints,934
 slc_eco,exceptions,16
-slc_eco,hold_slack_ns,0.058595
+slc_eco,hold_slack_ns,0.054301
 slc_eco,latency_spread_cycles,0
 slc_eco,max_delays_ns,8
 slc_eco,period_ns,8.3167
-slc_eco,power_mw,64.6222
-slc_eco,setup_slack_ns,0.007193
+slc_eco,power_mw,64.5782
+slc_eco,setup_slack_ns,0.028776
 slc_eco,synth_cells,35862
-slc_eco,timed_endpoints,13822
-slc_eco,wire_length_um,4.3075e+06
+slc_eco,timed_endpoints,13823
+slc_eco,wire_length_um,4.29895e+06

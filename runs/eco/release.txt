@@ -1,39 +1,63 @@
-Release run of slc_eco: signoff run signoff/slc_eco.toml --release --out build/signoff/slc_eco_release -j 8, from this repository on run 019's build (commit 0f9f019)
-
-signoff 1.6d: slc_eco (block, ihp-sg13g2); logs in /var/cache/slc-r22-build/signoff/slc_eco_release
+signoff 1.6d: slc_eco (block, ihp-sg13g2)
 PASS  lock         1 of 1 items passed, 0 s
 PASS  rebuilt      1 of 1 items passed, 0 s
 PASS  design       14 of 14 items passed, 1 s
 PASS  size         2 of 2 items passed, 10 s
 PASS  structure    7 of 7 items passed, 39 s
-PASS  placement    3 of 3 items passed, 46 s
-PASS  grid         7 of 7 items passed, 68 s
-PASS  antenna      1 of 1 items passed, 73 s
-PASS  bench        15 of 15 items passed, 82 s
-PASS  equiv        6 of 6 items passed, 110 s
-PASS  crossings    8 of 8 items passed, 115 s
-PASS  parasitics   3 of 3 items passed, 130 s
-PASS  macros       11 of 11 items passed, 131 s
-PASS  electrical   19 of 19 items passed, 131 s
-PASS  corners      12 of 12 items passed, 134 s
-PASS  slack        42 of 42 items passed, 134 s
-PASS  coverage     3 of 3 items passed, 201 s
-PASS  constrained  19 of 19 items passed, 226 s
-PASS  clocks       16 of 16 items passed, 227 s
-PASS  exceptions   3 of 3 items passed, 228 s
-PASS  frozen       7 of 7 items passed, 229 s
-PASS  sdc          23 of 23 items passed, 230 s
-PASS  gatesim      22 of 22 items passed, 325 s
-PASS  mutants      2 of 2 items passed, 402 s
+        note: unread inputs that are listed: 1
+PASS  placement    3 of 3 items passed, 78 s
+PASS  crossings    8 of 8 items passed, 112 s
+        note: mode shift only shifts scan chains, and was not searched
+        note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+        note: listed with a reason, and not verified: other/core_rst_n
+        note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+PASS  antenna      1 of 1 items passed, 138 s
+PASS  parasitics   3 of 3 items passed, 139 s
+PASS  electrical   19 of 19 items passed, 140 s
+        note: antenna diodes count as capacitance, and not as fanout
+PASS  equiv        6 of 6 items passed, 141 s
+        note: compared only with scan_en = 0, test_mode = 0
+        note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+PASS  bench        15 of 15 items passed, 143 s
+PASS  corners      12 of 12 items passed, 144 s
+        note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+PASS  slack        42 of 42 items passed, 144 s
+PASS  grid         7 of 7 items passed, 156 s
+PASS  coverage     3 of 3 items passed, 203 s
+PASS  constrained  19 of 19 items passed, 231 s
+        note: timed by set_max_delay alone, with no port budget: core_rst_n
+PASS  clocks       16 of 16 items passed, 232 s
+PASS  exceptions   3 of 3 items passed, 232 s
+PASS  sdc          23 of 23 items passed, 234 s
+PASS  frozen       7 of 7 items passed, 257 s
+        note: pins: frozen.except allows 349 changes
+        note: pin_order: frozen.except allows 112 changes
+PASS  macros       11 of 11 items passed, 352 s
+PASS  gatesim      22 of 22 items passed, 362 s
+PASS  rtl          6 of 6 items passed, 404 s
+        note: compared only with scan_en = 0, test_mode = 0
+        note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
 PASS  power        4 of 4 items passed, 407 s
-PASS  rtl          6 of 6 items passed, 433 s
-PASS  routing      6 of 6 items passed, 444 s
-PASS  ir           2 of 2 items passed, 537 s
-PASS  drc          3 of 3 items passed, 632 s
-PASS  lvs          11 of 11 items passed, 639 s
+        note: activity comes from a run without cell delays, so glitch power is left out
+        note: activity is counted from 1.04032e+06 to 1.04794e+06 ns of the run's 1.04798e+06
+PASS  routing      6 of 6 items passed, 450 s
+        note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+PASS  ir           2 of 2 items passed, 616 s
+        note: static, with ideal supplies: VDD over its 55 pin shapes on TopMetal1; VSS over its 53 pin shapes on TopMetal1
+PASS  mutants      2 of 2 items passed, 637 s
+        note: survivor 9 (all): rtl/slc_ptlut.sv:74: '~table_write' stuck at 1, in the logic of u_ptlut.read_a_q
+        note: survivor 13 (all): rtl/slc_sync.sv:17: u_csr.u_request_sync.stage_meta is never reset
+        note: control: set aside by rule, without proof, and redrawn: 106, 111. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+PASS  drc          3 of 3 items passed, 701 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+        note: density was not checked
+PASS  lvs          11 of 11 items passed, 718 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
 N/A   levels       no macro is a hardened block with a gds and no netlist
 PASS  goals        6 of 6 items passed, 0 s
 N/A   faults       no [[fault]] is listed for this run
 PASS  record       21 of 21 items passed, 0 s
-figures: bench_cycles_per_crossing=3 bench_stream_start_ns=1.0403e+06 bench_stream_end_ns=1.0479e+06 bench_latency_cycles=8 synth_cells=35862 die_area_um2=3.9353e+06 core_area_um2=3.9015e+06 cell_area_um2=6.0479e+05 wire_length_um=4.3075e+06 power_mw=64.622 period_ns=8.3167 setup_slack_ns=0.007193 hold_slack_ns=0.058595 timed_endpoints=13822 exceptions=16 excepted_endpoints=932 max_delays_ns=8 latency_spread_cycles=0 eco_disturbance=536
+figures: bench_cycles_per_crossing=3 bench_stream_start_ns=1.0403e+06 bench_stream_end_ns=1.0479e+06 bench_latency_cycles=8 synth_cells=35862 die_area_um2=3.9353e+06 core_area_um2=3.9015e+06 cell_area_um2=6.0467e+05 wire_length_um=4.299e+06 power_mw=64.578 period_ns=8.3167 setup_slack_ns=0.028776 hold_slack_ns=0.054301 timed_endpoints=13823 exceptions=16 excepted_endpoints=934 max_delays_ns=8 latency_spread_cycles=0 eco_disturbance=553
 SIGNOFF PASS slc_eco: 32 passed; not applicable: levels, faults

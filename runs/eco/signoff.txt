@@ -1,39 +1,62 @@
-Sign-off summary of run 019: signoff run signoff/slc_eco.toml --record through make signoff (8 threads) on a clean build of commit 0f9f019
-
-signoff 1.6d: slc_eco (block, ihp-sg13g2); logs in /var/cache/slc-r22-build/signoff/slc_eco
-N/A   lock         there is no ../shared/lock, so nothing was compared
+signoff 1.6d: slc_eco (block, ihp-sg13g2)
+PASS  lock         1 of 1 items passed, 0 s
 PASS  rebuilt      1 of 1 items passed, 0 s
 PASS  design       14 of 14 items passed, 1 s
-PASS  size         2 of 2 items passed, 7 s
-PASS  structure    7 of 7 items passed, 30 s
-PASS  antenna      1 of 1 items passed, 55 s
-PASS  placement    3 of 3 items passed, 63 s
-PASS  bench        15 of 15 items passed, 69 s
-PASS  grid         7 of 7 items passed, 76 s
-PASS  crossings    8 of 8 items passed, 77 s
-PASS  equiv        6 of 6 items passed, 84 s
-PASS  parasitics   3 of 3 items passed, 96 s
-PASS  electrical   19 of 19 items passed, 98 s
-PASS  corners      12 of 12 items passed, 99 s
-PASS  slack        42 of 42 items passed, 99 s
-PASS  constrained  19 of 19 items passed, 162 s
-PASS  clocks       16 of 16 items passed, 162 s
-PASS  exceptions   3 of 3 items passed, 163 s
-PASS  sdc          23 of 23 items passed, 165 s
-PASS  macros       11 of 11 items passed, 180 s
-PASS  frozen       7 of 7 items passed, 184 s
-PASS  coverage     3 of 3 items passed, 204 s
-PASS  gatesim      22 of 22 items passed, 280 s
-PASS  mutants      2 of 2 items passed, 362 s
-PASS  rtl          6 of 6 items passed, 365 s
-PASS  power        4 of 4 items passed, 369 s
-PASS  routing      6 of 6 items passed, 370 s
-PASS  ir           2 of 2 items passed, 475 s
-PASS  lvs          11 of 11 items passed, 560 s
-PASS  drc          3 of 3 items passed, 1343 s
+PASS  size         2 of 2 items passed, 9 s
+PASS  structure    7 of 7 items passed, 37 s
+        note: unread inputs that are listed: 1
+PASS  placement    3 of 3 items passed, 83 s
+PASS  grid         7 of 7 items passed, 101 s
+PASS  antenna      1 of 1 items passed, 101 s
+PASS  bench        15 of 15 items passed, 101 s
+PASS  crossings    8 of 8 items passed, 103 s
+        note: mode shift only shifts scan chains, and was not searched
+        note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+        note: listed with a reason, and not verified: other/core_rst_n
+        note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+PASS  equiv        6 of 6 items passed, 121 s
+        note: compared only with scan_en = 0, test_mode = 0
+        note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+PASS  parasitics   3 of 3 items passed, 135 s
+PASS  electrical   19 of 19 items passed, 137 s
+        note: antenna diodes count as capacitance, and not as fanout
+PASS  slack        42 of 42 items passed, 138 s
+PASS  corners      12 of 12 items passed, 142 s
+        note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+PASS  macros       11 of 11 items passed, 153 s
+PASS  coverage     3 of 3 items passed, 201 s
+PASS  frozen       7 of 7 items passed, 232 s
+        note: pins: frozen.except allows 349 changes
+        note: pin_order: frozen.except allows 112 changes
+PASS  clocks       16 of 16 items passed, 232 s
+PASS  constrained  19 of 19 items passed, 232 s
+        note: timed by set_max_delay alone, with no port budget: core_rst_n
+PASS  exceptions   3 of 3 items passed, 233 s
+PASS  sdc          23 of 23 items passed, 262 s
+PASS  gatesim      22 of 22 items passed, 369 s
+PASS  power        4 of 4 items passed, 451 s
+        note: activity comes from a run without cell delays, so glitch power is left out
+        note: activity is counted from 1.04032e+06 to 1.04794e+06 ns of the run's 1.04798e+06
+PASS  mutants      2 of 2 items passed, 484 s
+        note: survivor 9 (all): rtl/slc_ptlut.sv:74: '~table_write' stuck at 1, in the logic of u_ptlut.read_a_q
+        note: survivor 13 (all): rtl/slc_sync.sv:17: u_csr.u_request_sync.stage_meta is never reset
+        note: control: set aside by rule, without proof, and redrawn: 106, 111. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+PASS  rtl          6 of 6 items passed, 489 s
+        note: compared only with scan_en = 0, test_mode = 0
+        note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+PASS  routing      6 of 6 items passed, 497 s
+        note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+PASS  ir           2 of 2 items passed, 627 s
+        note: static, with ideal supplies: VDD over its 55 pin shapes on TopMetal1; VSS over its 53 pin shapes on TopMetal1
+PASS  lvs          11 of 11 items passed, 722 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+PASS  drc          3 of 3 items passed, 1532 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+        note: density was not checked
 N/A   levels       no macro is a hardened block with a gds and no netlist
 PASS  goals        6 of 6 items passed, 0 s
 N/A   faults       no [[fault]] is listed for this run
 N/A   record       19 figures were written to runs/signoff.csv, not compared
-figures: bench_cycles_per_crossing=3 bench_stream_start_ns=1.0403e+06 bench_stream_end_ns=1.0479e+06 bench_latency_cycles=8 synth_cells=35862 die_area_um2=3.9353e+06 core_area_um2=3.9015e+06 cell_area_um2=6.0479e+05 wire_length_um=4.3075e+06 power_mw=64.622 period_ns=8.3167 setup_slack_ns=0.007193 hold_slack_ns=0.058595 timed_endpoints=13822 exceptions=16 excepted_endpoints=932 max_delays_ns=8 latency_spread_cycles=0 eco_disturbance=536
-SIGNOFF PASS slc_eco: 30 passed; not applicable: lock, levels, faults, record
+figures: bench_cycles_per_crossing=3 bench_stream_start_ns=1.0403e+06 bench_stream_end_ns=1.0479e+06 bench_latency_cycles=8 synth_cells=35862 die_area_um2=3.9353e+06 core_area_um2=3.9015e+06 cell_area_um2=6.0467e+05 wire_length_um=4.299e+06 power_mw=64.578 period_ns=8.3167 setup_slack_ns=0.028776 hold_slack_ns=0.054301 timed_endpoints=13823 exceptions=16 excepted_endpoints=934 max_delays_ns=8 latency_spread_cycles=0 eco_disturbance=553
+SIGNOFF PASS slc_eco: 31 passed; not applicable: levels, faults, record

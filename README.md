@@ -9,64 +9,76 @@ overlap, and sends the four highest candidates to the central-trigger
 serializer 8 cycles after the big-wheel strobe. A 32-bit AHB-Lite slave on the
 50 MHz fabric clock loads the tables and holds the configuration and counters.
 
-![Routed layout of the base, run 019](runs/route/layout.png)
+![Routed layout of the base, run 020](runs/route/layout.png)
 
-**Release 1.0** is the design of commit `0f9f019` (run 019): both
-revisions end SIGNOFF PASS at every corner and mode from one clean `make
-signoff`, the own checks pass on both, and `signoff run --release` passes
-for each revision, run from this repository (lock compared) on run 019's
-build, when the repository differed from `0f9f019` only in documents, run
-records, the publish target, runs/signoff.csv and the emptied pending
-list. The base `slc` reads +0.098 ns of setup and +0.049 ns of hold at
-its worst corners, the pin-move ECO `slc_eco` +0.007 ns and +0.059 ns,
-with 536 cells added, removed, resized or moved against the base.
+**Release 1.0.1** is the design of commit `6fae89c` (run 020,
+runs/020-repeatable.rst): both revisions end SIGNOFF PASS at every
+corner and mode, with the lock compared, the own checks pass on both,
+and `signoff run --release` passes for each revision (slc: 31 checks
+passed; slc_eco: 32, lock and record compared), run from this repository
+on run 020's build. The base `slc` reads +0.112 ns of setup and +0.052 ns of
+hold at its worst corners, the pin-move ECO `slc_eco` +0.029 ns and
++0.054 ns, with 553 cells added, removed, resized or moved against the
+base by sign-off's count (805 with the antenna diodes).
 
-Both revisions come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-on an empty build folder at commit `0f9f019` (run 019,
-runs/019-clean-run.rst): the base `slc` through synthesis, placement, the
-clock trees, routing and up to five repair rounds on sign-off's extraction;
-its sign-off; the pin-move ECO `slc_eco` on a copy of the base's final
-database (the small-wheel pins moved to the notch's east-facing edge, their
-input cells pulled after them, up to four repair rounds); its sign-off; the
-own checks of both and the hand-off views. The way there is in runs 015 to
-018: the ECO's moved nets first did not route through the corridor below
-the notch (run 015), so the notch was narrowed (run 016); the repair's
-estimate was scaled to sign-off's extraction (run 017); and the ECO was
-given antenna diodes ahead of routing and a repair that may size and
-buffer the base paths that its new wires slow by coupling (run 018).
+What differs from release 1.0: the function, the RTL, the pins, the pin
+order, the outline and the floorplan are the same (the floorplan stage
+writes the same database as for 1.0, and the pin-order check compares
+the committed files); placement, trees, routing and the ECO are rebuilt.
+Scan stitching no longer orders by memory address, so two builds of one
+commit are the same byte for byte (run 020: two builds side by side, one
+under another path with 3,000 more bytes of environment, identical in
+every stage through `slc_eco`'s final database); the ECO's move stage
+takes the base's antenna diodes on the pins' nets along with the input
+cells, which removed the Metal5 short that held a repair round for 43
+passes; its rounds count a small-wheel driver within a tenth of its
+limit as over and open base paths below +0.010 ns; and every stage runs
+under a stall limit and a wall-time budget.
+
+Both revisions come from `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+on an empty build folder, in two calls: the first built stages 1 to 5_2
+at `0ea978e` (whose files for those stages are those of `6fae89c`) and
+stopped at 5_4, the second, with the base's and the ECO's fixes of
+`6485952` and `6fae89c`, built the rest: the base `slc` through its
+repair rounds on sign-off's extraction; its sign-off; the pin-move ECO
+`slc_eco` on a copy of the base's final database (the small-wheel pins
+moved to the notch's east-facing edge, their input cells and diodes
+pulled after them, up to four repair rounds); its sign-off; the own
+checks of both and the hand-off views. One call of make for the whole
+has not been run on `6fae89c`; see the open items.
 
 ## Targets and results
 
 Figures are sign-off's (three corners, its own extraction) unless the
-source says otherwise, all from run 019 (commit `0f9f019`); the own
+source says otherwise, all from run 020 (commit `6fae89c`); the own
 checks ran on the same databases in the same run. Sign-off excerpts:
 runs/route/signoff_excerpt.txt and runs/eco/signoff_excerpt.txt.
 
 | Target | Requirement | slc (base) | slc_eco (pin move) | Source |
 |---|---|---|---|---|
-| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.098 ns slow, +2.534 typical, +3.342 fast | +0.007 ns slow, +1.743 typical, +2.397 fast | sign-off |
-| Setup, shift | 40 ns | +3.177 ns slow, +5.134 typical, +6.256 fast | +3.144 ns slow, +5.115 typical, +6.245 fast | sign-off |
-| Hold, func | every corner | +0.049 ns fast, +0.107 typical, +0.207 slow | +0.059 ns fast, +0.135 typical, +0.226 slow | sign-off |
-| Hold, shift | every corner | +0.049 ns fast, +0.107 typical, +0.207 slow | +0.059 ns fast, +0.135 typical, +0.226 slow | sign-off |
+| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.112 ns slow, +2.472 typical, +3.308 fast | +0.029 ns slow, +1.582 typical, +2.308 fast | sign-off |
+| Setup, shift | 40 ns | +3.180 ns slow, +5.135 typical, +6.257 fast | +3.138 ns slow, +5.112 typical, +6.243 fast | sign-off |
+| Hold, func | every corner | +0.052 ns fast, +0.118 typical, +0.208 slow | +0.054 ns fast, +0.128 typical, +0.214 slow | sign-off |
+| Hold, shift | every corner | +0.052 ns fast, +0.118 typical, +0.208 slow | +0.054 ns fast, +0.128 typical, +0.215 slow | sign-off |
 | TNS | 0 | 0 at every corner and mode | 0 at every corner and mode | sign-off |
-| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | sw_* +1.359 ns setup slow, +0.049 hold fast; cand_* +3.575 setup slow, +0.390 hold fast | sw_* +0.603 ns setup slow, +0.068 hold fast; cand_* +2.391 setup slow, +0.385 hold fast | sign-off |
-| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 1.912 to 2.409 ns slow, 0.839 to 1.066 fast | 1.930 to 2.426 ns slow (+0.017 on the latest), 0.850 to 1.071 fast (+0.005) | own check, extracted |
-| Skew, core_clk | at most 0.6 ns | 0.497 ns slow, 0.227 fast | 0.496 ns slow, 0.222 fast | own check, extracted |
-| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.592 ns, 0.015 ns slow; 0.248 ns, 0.011 ns fast | 0.592 ns, 0.015 ns slow; 0.248 ns, 0.011 ns fast | own check, extracted |
+| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | sw_* +1.360 ns setup slow, +0.053 hold fast; cand_* +3.572 setup slow, +0.391 hold fast | sw_* +0.314 ns setup slow, +0.066 hold fast; cand_* +2.386 setup slow, +0.386 hold fast | scripts/port_slack.tcl on sign-off's parasitics |
+| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 1.904 to 2.408 ns slow, 0.838 to 1.065 fast | 1.915 to 2.424 ns slow (+0.016 on the latest), 0.842 to 1.071 fast (+0.006) | own check, extracted |
+| Skew, core_clk | at most 0.6 ns | 0.504 ns slow, 0.227 fast | 0.509 ns slow, 0.229 fast | own check, extracted |
+| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.592 ns, 0.016 ns slow; 0.248 ns, 0.012 ns fast | 0.592 ns, 0.013 ns slow; 0.248 ns, 0.010 ns fast | own check, extracted |
 | Slew, capacitance, fanout | Liberty limits | electrical check passes | electrical check passes | sign-off |
 | Routing, DRC, LVS, antennas | no overflow, no DRC, LVS clean, no antenna | 0 DRC, LVS clean, antenna check passes | 0 DRC, LVS clean, antenna check passes | sign-off |
-| Static IR drop | 3% per rail, fed at the TopMetal1 pins | VDD 19.4 mV (1.62%), VSS 16.4 mV (1.37%) | VDD 19.6 mV (1.63%), VSS 16.4 mV (1.37%) | sign-off |
+| Static IR drop | 3% per rail, fed at the TopMetal1 pins | VDD 19.4 mV (1.62%), VSS 16.5 mV (1.38%) | VDD 19.6 mV (1.63%), VSS 16.5 mV (1.38%) | sign-off |
 | Power | workload stream | 63.2 mW | 64.6 mW | sign-off |
 | Die area | at most 3,940,000 um2 | 3,935,274 um2 | same outline | sign-off |
-| ECO disturbance | at most 2,000 cells added, removed, resized or moved; no flop added | not applicable | 536 (26 added, 0 removed, 18 resized, 492 moved); 1,304 nets rerouted; frozen check: ports, logic, clock tree, pins, pin order and outline unchanged | sign-off |
+| ECO disturbance | at most 2,000 cells added, removed, resized or moved; no flop added | not applicable | 553 by sign-off (32 added, 0 removed, 26 resized, 495 moved), 805 with the 247 added and 13 moved antenna diodes (scripts/eco_changes.py); 1,336 nets rerouted; frozen check: ports, logic, clock tree, pins, pin order and outline unchanged | sign-off, own count |
 | Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | pass, same chains | own check |
 | Four-state | no unknown control output after reset | pass, RTL and netlist | same RTL | own check |
 | Latency | constant, at most 9 cycles | 8 cycles in every bench run | 8 cycles (same RTL, equivalence proved) | bench, sign-off goals |
 | Throughput | one crossing per 3 cycles | 3.000 cycles per crossing | 3.000 | bench, test=workload |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed | passed | sign-off |
-| Size | about 32,000 cells | 35,862 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11); 46,296 placed | same netlist; 46,611 placed | sign-off |
+| Size | about 32,000 cells | 35,862 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11); 46,301 placed | same netlist; 46,580 placed | sign-off |
 | Utilization | 46% at floorplan | 45.6% at floorplan | same floorplan | run 016 |
-| Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | sign-off |
+| Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | sign-off |
 
 The flow's own timing view reads the worst setup and hold within 1 ps of
 sign-off on the same database (runs 008, 014 and 018).
@@ -130,11 +142,24 @@ on a copy of the base's final database, signs off the ECO with
 four-state run, insertion delay and skew per domain and corner, and for the
 ECO the difference from the base and the pin-side check), and builds the
 hand-off views. With `SIGNOFF_ARGS=--record` it renews runs/signoff.csv,
-whose figures later runs are held to. On 8 threads run 019 took
-3 h 17 min from an empty folder (base stages about an hour, the ECO's stages about two, each sign-off 20 to 25 minutes), beside other runs on the same 15 cores. A stage of the ECO stops with an error when the detailed
-router leaves violations after 64 passes. Two builds of one commit at one
-thread count are not identical (from the resize stage on, run 018), so a
-rebuild lands a few picoseconds either side of the figures above.
+whose figures later runs are held to.
+
+Every layout stage and both sign-off runs run under `flow/watch.py`. It
+stops a stage whose detailed router has not lowered its violation count
+for `ROUTE_STALL_PASSES` passes (10), with an error (FLW-0301) that names
+the violations and their place from the router's report of the last
+pass, and it stops whatever runs when the wall-time budget of the make
+call ends (`BUDGET_MINUTES`, 300 minutes from its start, FLW-0302), so
+that a run leaves a working session time to land. In run 020 the stages
+and sign-offs took about 2 h 55 min from an empty folder (two calls of
+make, section 7 of its record), on 8 threads beside a second build of the
+same commit on the same 15 cores.
+
+Two builds of one commit at one thread count gave the same databases,
+byte for byte, in every stage of both revisions in run 020, one of them
+under another path with 3,000 more bytes of environment;
+`scripts/db_compare.py` compares two databases cell by cell and wire by
+wire.
 
     make views
 
@@ -146,20 +171,26 @@ corner, stand-alone SDC of each mode and the pin order. It needs the
 revision's sign-off run first. `make publish-route` copies the pictures and
 the ECO reach estimate of `make eco-reach` to runs/route, and `make
 publish-eco` the ECO's picture and excerpts of its timing, sign-off and
-clock-tree difference to runs/eco, with the base's sign-off excerpt.
+clock-tree difference to runs/eco, with both sign-off summaries and the
+ECO's cell count of `scripts/eco_changes.py`; `make publish-release` runs
+`signoff run --release` for both revisions and writes their summaries to
+runs/route/release.txt and runs/eco/release.txt. The summaries leave out
+the build machine's log folder and, in a checkout without the lock, the
+lock check's N/A line.
 
 ## Open items
 
 signoff/pending holds no row: every check of both revisions passes.
 
-- Setup margins are small: +0.098 ns in the base and +0.007 ns in the
-  ECO at the slow corner (run 019). The repair rounds repair until setup
+- Release 1.0.1 was built in two calls of make (section 7 of run 020):
+  one call of `make signoff` on an empty folder at `6fae89c` and its
+  comparison with run 020's databases have not been run, and the tag
+  `v1.0.1` waits for them.
+- Setup margins are small: +0.112 ns in the base and +0.029 ns in the
+  ECO at the slow corner (run 020). The repair rounds repair until setup
   reads +0.010 ns on the flow's view, which reads sign-off's figure to
-  within a picosecond. The ECO's worst path (segment_q[49] to sector A's
-  pass_q[73]) is a base path that its rounds open only once it misses, so
-  its last two rounds changed nothing and it ends at +0.007 ns. Two builds of one commit differ by some tens of
-  picoseconds (run 018: +0.001 ns in one build of the same base scripts),
-  so a rebuild can land either side of these figures.
+  within a picosecond; the ECO's rounds now also open base paths between
+  zero and that floor.
 - The ECO's repair scope is a decision of this design: besides the
   small-wheel trees (the pins' input cells, their repeaters and hold
   cells), its rounds may size and buffer the combinational cells of base
@@ -171,6 +202,10 @@ signoff/pending holds no row: every check of both revisions passes.
   moving the new wires, which the corridor below the notch has no room
   for. Registers, macros and the clock tree stay closed, and the frozen
   check holds them.
+- Sign-off's frozen figures leave the antenna diodes out (32 cells added
+  against 279 with the diodes); its 495 cells moved are 8 more than the
+  own count of cells with a function, and report.json does not say which
+  diodes they are (run 020, section 5).
 - The late-sink move of the clock trim ignores the macros between a sink
   and its new buffer; the latest core_clk sink comes from it
   (runs/011-clock-skew.rst).

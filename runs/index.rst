@@ -177,3 +177,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0 and 0 (kit's deck)
      - 45.6% at floorplan
+   * - 021-clean-release
+     - Release 1.0.1: one clean make signoff of a8dd2f7, every database identical to run 020's byte for byte through slc_eco's final database; slc SIGNOFF PASS, slc_eco SIGNOFF PASS, release runs pass; 3 h 19 min
+     - slc +0.112, slc_eco +0.029 (sign-off, slow)
+     - slc 0; slc_eco 0 at every corner and mode
+     - slc +0.052, slc_eco +0.054 (sign-off, fast)
+     - 0 at global route
+     - 0 and 0 (kit's deck)
+     - 45.6% at floorplan

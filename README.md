@@ -11,15 +11,18 @@ serializer 8 cycles after the big-wheel strobe. A 32-bit AHB-Lite slave on the
 
 ![Routed layout of the base, run 020](runs/route/layout.png)
 
-**Release 1.0.1** is the design of commit `6fae89c` (run 020,
-runs/020-repeatable.rst): both revisions end SIGNOFF PASS at every
-corner and mode, with the lock compared, the own checks pass on both,
-and `signoff run --release` passes for each revision (slc: 31 checks
-passed; slc_eco: 32, lock and record compared), run from this repository
-on run 020's build. The base `slc` reads +0.112 ns of setup and +0.052 ns of
-hold at its worst corners, the pin-move ECO `slc_eco` +0.029 ns and
-+0.054 ns, with 553 cells added, removed, resized or moved against the
-base by sign-off's count (805 with the antenna diodes).
+**Release 1.0.1** is the design of commit `a8dd2f7`, built in one call
+of `make signoff THREADS=8 SIGNOFF_ARGS=--record` on an empty build
+folder (run 021, runs/021-clean-release.rst): both revisions end SIGNOFF
+PASS at every corner and mode, with the lock compared, the own checks
+pass on both, and `signoff run --release` passes for each revision (slc:
+31 checks passed; slc_eco: 32, lock and record compared). Every database
+of run 021, from synthesis to `slc_eco`'s final database, is the same
+byte for byte as run 020's, so its figures are run 020's. The base `slc`
+reads +0.112 ns of setup and +0.052 ns of hold at its worst corners, the
+pin-move ECO `slc_eco` +0.029 ns and +0.054 ns, with 553 cells added,
+removed, resized or moved against the base by sign-off's count (805 with
+the antenna diodes).
 
 What differs from release 1.0: the function, the RTL, the pins, the pin
 order, the outline and the floorplan are the same (the floorplan stage
@@ -27,31 +30,29 @@ writes the same database as for 1.0, and the pin-order check compares
 the committed files); placement, trees, routing and the ECO are rebuilt.
 Scan stitching no longer orders by memory address, so two builds of one
 commit are the same byte for byte (run 020: two builds side by side, one
-under another path with 3,000 more bytes of environment, identical in
-every stage through `slc_eco`'s final database); the ECO's move stage
-takes the base's antenna diodes on the pins' nets along with the input
-cells, which removed the Metal5 short that held a repair round for 43
-passes; its rounds count a small-wheel driver within a tenth of its
-limit as over and open base paths below +0.010 ns; and every stage runs
-under a stall limit and a wall-time budget.
+under another path with 3,000 more bytes of environment; run 021: a
+third build, identical to both); the ECO's move stage takes the base's
+antenna diodes on the pins' nets along with the input cells, which
+removed the Metal5 short that held a repair round for 43 passes; its
+rounds count a small-wheel driver within a tenth of its limit as over
+and open base paths below +0.010 ns; and every stage runs under a stall
+limit and a wall-time budget.
 
-Both revisions come from `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-on an empty build folder, in two calls: the first built stages 1 to 5_2
-at `0ea978e` (whose files for those stages are those of `6fae89c`) and
-stopped at 5_4, the second, with the base's and the ECO's fixes of
-`6485952` and `6fae89c`, built the rest: the base `slc` through its
-repair rounds on sign-off's extraction; its sign-off; the pin-move ECO
-`slc_eco` on a copy of the base's final database (the small-wheel pins
-moved to the notch's east-facing edge, their input cells and diodes
-pulled after them, up to four repair rounds); its sign-off; the own
-checks of both and the hand-off views. One call of make for the whole
-has not been run on `6fae89c`; see the open items.
+The one call built the base `slc` through its repair rounds on
+sign-off's extraction; its sign-off; the pin-move ECO `slc_eco` on a
+copy of the base's final database (the small-wheel pins moved to the
+notch's east-facing edge, their input cells and diodes pulled after
+them, up to four repair rounds); its sign-off; the own checks of both
+and the hand-off views. It ran from 02:57 to 06:15 on 26 December
+(3 h 19 min), on 8 threads of a 15-core machine that also ran another
+build for part of the time.
 
 ## Targets and results
 
 Figures are sign-off's (three corners, its own extraction) unless the
-source says otherwise, all from run 020 (commit `6fae89c`); the own
-checks ran on the same databases in the same run. Sign-off excerpts:
+source says otherwise, all from run 021 (commit `a8dd2f7`), which are
+those of run 020 (commit `6fae89c`, the same databases); the own checks
+ran on the same databases in the same run. Sign-off excerpts:
 runs/route/signoff_excerpt.txt and runs/eco/signoff_excerpt.txt.
 
 | Target | Requirement | slc (base) | slc_eco (pin move) | Source |
@@ -150,14 +151,13 @@ for `ROUTE_STALL_PASSES` passes (10), with an error (FLW-0301) that names
 the violations and their place from the router's report of the last
 pass, and it stops whatever runs when the wall-time budget of the make
 call ends (`BUDGET_MINUTES`, 300 minutes from its start, FLW-0302), so
-that a run leaves a working session time to land. In run 020 the stages
-and sign-offs took about 2 h 55 min from an empty folder (two calls of
-make, section 7 of its record), on 8 threads beside a second build of the
-same commit on the same 15 cores.
+that a run leaves a working session time to land. In run 021 the
+whole took 3 h 19 min from an empty folder in one call of make.
 
 Two builds of one commit at one thread count gave the same databases,
 byte for byte, in every stage of both revisions in run 020, one of them
-under another path with 3,000 more bytes of environment;
+under another path with 3,000 more bytes of environment, and run 021's
+clean build gave them again;
 `scripts/db_compare.py` compares two databases cell by cell and wire by
 wire.
 
@@ -182,10 +182,6 @@ lock check's N/A line.
 
 signoff/pending holds no row: every check of both revisions passes.
 
-- Release 1.0.1 was built in two calls of make (section 7 of run 020):
-  one call of `make signoff` on an empty folder at `6fae89c` and its
-  comparison with run 020's databases have not been run, and the tag
-  `v1.0.1` waits for them.
 - Setup margins are small: +0.112 ns in the base and +0.029 ns in the
   ECO at the slow corner (run 020). The repair rounds repair until setup
   reads +0.010 ns on the flow's view, which reads sign-off's figure to

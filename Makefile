@@ -280,16 +280,19 @@ $(STAMPS)/6_final: $(FLOW_BUILD)/5_7_route_eco.odb FORCE
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(call run_stage,6_final,final)
 
-# The LEF paths in the platform's technology file would count from the DEF's
-# folder, so the script takes them in full.
+# def_to_gds FOLDER,LOGS: FOLDER/6_final.def streamed to FOLDER/6_final.gds
+# with the kit's cell layouts. The LEF paths in the platform's technology
+# file would count from the DEF's folder, so the script takes them in full.
+define def_to_gds
+	klayout -zz -r flow/def2gds.py -rd def=$(1)/6_final.def -rd gds=$(1)/6_final.gds -rd top=$(TOP) \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(IMAGE_LEFS)" -rd cells="$(GDS_FILES)" > $(2)/6_gds.log 2>&1 \
+	    || { tail -20 $(2)/6_gds.log; rm -f $(1)/6_final.gds; exit 1; }
+endef
+
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/def2gds.py
 	@echo "== 6_final.gds"
-	@start=$$(date +%s); \
-	klayout -zz -r flow/def2gds.py -rd def=$(FLOW_BUILD)/6_final.def -rd gds=$@ -rd top=$(TOP) \
-	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lefs="$(IMAGE_LEFS)" -rd cells="$(GDS_FILES)" > $(LOGS)/6_gds.log 2>&1 \
-	    || { tail -20 $(LOGS)/6_gds.log; rm -f $@; exit 1; }; \
-	echo "6_gds $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt
+	$(call def_to_gds,$(FLOW_BUILD),$(LOGS))
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -356,36 +359,48 @@ ci-place: global-place
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both revisions are built and signed off in one run: the base's sign-off
-# runs while the ECO is built on its database, and the ECO's follows. The
+# The three revisions are built and signed off in one run, each on the
+# last one's final database: the base's sign-off runs while the pin-move
+# ECO is built, and slc_eco's while the slot-order ECO is built. The
 # project's own checks and the hand-off views come last. Each is a make
 # target of its own, and one that is missing fails the run.
-SIGNOFF_CHECKS     := check-scan check-four-state check-clock checks-eco
+SIGNOFF_CHECKS     := check-scan check-four-state check-clock checks-eco checks-frame
 SIGNOFF_OUT        := build/signoff/slc
 ECO_SIGNOFF_OUT    := build/signoff/slc_eco
+FRAME_SIGNOFF_OUT  := build/signoff/slc_frame
 # --record renews runs/signoff.csv, whose figures the record check holds later runs to
 SIGNOFF_ARGS       ?=
+
+# signoff_run NAME,CONFIG,OUT: one sign-off under the watcher, with its
+# exit status kept in $(LOGS)/NAME_status.txt
+define signoff_run
+start=$$(date +%s); \
+$(call WATCH,$(LOGS)/$(1).log,) signoff run $(2) --out $(3) -j $(THREADS) $(SIGNOFF_ARGS); \
+echo $$? > $(LOGS)/$(1)_status.txt; \
+echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt
+endef
 
 # The verdicts are kept in files, so that the checks and views still run
 # after a failed sign-off and the target fails at the end.
 .PHONY: signoff
 signoff: gds pin-order-slc
 	@mkdir -p $(LOGS)
-	@start=$$(date +%s); \
-	{ $(call WATCH,$(LOGS)/signoff.log,) signoff run signoff/slc.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS); \
-	  echo $$? > $(LOGS)/signoff_status.txt; } & \
-	status=0; $(MAKE) --no-print-directory eco pin-order-slc_eco || status=1; \
+	@echo 1 > $(LOGS)/signoff_eco_status.txt; echo 1 > $(LOGS)/signoff_frame_status.txt
+	@{ $(call signoff_run,signoff,signoff/slc.toml,$(SIGNOFF_OUT)); } & \
+	built=1; $(MAKE) --no-print-directory eco pin-order-slc_eco frame-design frame-synth || built=0; \
 	wait; cat $(LOGS)/signoff.log; \
-	echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt; \
-	if [ $$status -eq 0 ]; then \
-	    start=$$(date +%s); \
-	    $(call WATCH,$(LOGS)/signoff_eco.log,) signoff run signoff/slc_eco.toml --out $(ECO_SIGNOFF_OUT) \
-	        -j $(THREADS) $(SIGNOFF_ARGS) || status=1; cat $(LOGS)/signoff_eco.log; \
-	    echo "signoff_eco $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt; \
+	if [ $$built -eq 1 ]; then \
+	    { $(call signoff_run,signoff_eco,signoff/slc_eco.toml,$(ECO_SIGNOFF_OUT)); } & \
+	    $(MAKE) --no-print-directory frame pin-order-slc_frame || built=0; \
+	    wait; cat $(LOGS)/signoff_eco.log; \
 	fi; \
-	echo $$status > $(LOGS)/signoff_eco_status.txt
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) views
-	@exit $$(( $$(cat $(LOGS)/signoff_status.txt) + $$(cat $(LOGS)/signoff_eco_status.txt) ))
+	if [ $$built -eq 1 ]; then \
+	    $(call signoff_run,signoff_frame,signoff/slc_frame.toml,$(FRAME_SIGNOFF_OUT)); \
+	    cat $(LOGS)/signoff_frame.log; \
+	fi
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) views port-slack
+	@exit $$(( $$(cat $(LOGS)/signoff_status.txt) + $$(cat $(LOGS)/signoff_eco_status.txt) \
+	    + $$(cat $(LOGS)/signoff_frame_status.txt) ))
 
 .PHONY: clean-flow FORCE
 clean-flow:
@@ -394,9 +409,11 @@ clean-flow:
 FORCE:
 
 # ============================================================================
-# Pin-move ECO and hand-off views
+# Pin-move and slot-order ECOs, and hand-off views
 # ============================================================================
 include eco/eco.mk
+include eco/frame_design.mk
+include eco/frame.mk
 include mk/views.mk
 
 # ============================================================================
@@ -408,8 +425,8 @@ include mk/views.mk
 # constraints and the pin-side check of its pin move.
 CI_BUILD := build/ci
 
-.PHONY: ci ci-model ci-bench ci-early ci-eco ci-eco-pins
-ci: ci-model ci-bench ci-place ci-early ci-eco
+.PHONY: ci ci-model ci-bench ci-early ci-eco ci-eco-pins ci-frame
+ci: ci-model ci-bench ci-place ci-early ci-eco ci-frame
 
 ci-model:
 	python3 -m pytest -q model
@@ -422,6 +439,10 @@ ci-early: global-place
 
 ci-eco: eco-sdc ci-eco-pins
 	signoff run signoff/slc_eco.toml --only lock,design --out $(CI_BUILD)/eco
+
+# The slot-order revision's patched design and its bench
+ci-frame: eco-sdc frame-design
+	signoff run signoff/slc_frame.toml --only lock,design,bench --out $(CI_BUILD)/frame
 
 # The ECO's pin move on the placed database, in a separate session, then
 # the floorplan check with the ECO's pin sides
@@ -543,12 +564,18 @@ ECO_CHECKS := $(CHECKS)/eco
 .PHONY: checks-eco check-clock-eco check-scan-eco check-floorplan-eco
 checks-eco: check-clock-eco check-scan-eco check-floorplan-eco
 
-check-clock-eco: check-clock
+# clock_difference CHECKS,DB,BASE_CHECKS[,--identical]: check-clock on DB
+# under CHECKS, then its figures against those under BASE_CHECKS
+define clock_difference
 	@status=0; \
-	$(MAKE) --no-print-directory check-clock CHECKS=$(ECO_CHECKS) CLOCK_DB=$(ECO_BUILD)/6_final.odb || status=1; \
-	python3 scripts/clock_tree_difference.py --base $(CHECKS)/clock_tree.txt --eco $(ECO_CHECKS)/clock_tree.txt \
-	    --output $(ECO_CHECKS)/clock_tree_difference.txt || status=1; \
+	$(MAKE) --no-print-directory check-clock CHECKS=$(1) CLOCK_DB=$(2) || status=1; \
+	python3 scripts/clock_tree_difference.py $(4) --base $(3)/clock_tree.txt --eco $(1)/clock_tree.txt \
+	    --output $(1)/clock_tree_difference.txt || status=1; \
 	exit $$status
+endef
+
+check-clock-eco: check-clock
+	$(call clock_difference,$(ECO_CHECKS),$(ECO_BUILD)/6_final.odb,$(CHECKS))
 
 check-scan-eco:
 	$(MAKE) --no-print-directory check-scan CHECKS=$(ECO_CHECKS) SCAN_DB=$(ECO_BUILD)/6_final.odb \
@@ -558,3 +585,53 @@ check-scan-eco:
 check-floorplan-eco:
 	$(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb -o $(FLOW_BUILD)/2_1_floorplan.odb check-floorplan \
 	    CHECK_DB=$(ECO_BUILD)/6_final.odb PIN_PLAN=eco
+
+# ----------------------------------------------------------------------------
+# Slot-order ECO
+# ----------------------------------------------------------------------------
+# The same checks on slc_frame's final database, under $(FRAME_CHECKS), with
+# the four-state run on the patched RTL. No clock net is part of the
+# change, so the clock tree must match slc_eco's figure for figure.
+.PHONY: checks-frame check-clock-frame check-scan-frame check-floorplan-frame mask-changes
+checks-frame: check-clock-frame check-scan-frame check-floorplan-frame check-four-state-frame \
+    frame-released-bench mask-changes
+
+check-clock-frame: check-clock-eco
+	$(call clock_difference,$(FRAME_CHECKS),$(FRAME_BUILD)/6_final.odb,$(ECO_CHECKS),--identical)
+
+check-scan-frame:
+	$(MAKE) --no-print-directory check-scan CHECKS=$(FRAME_CHECKS) SCAN_DB=$(FRAME_BUILD)/6_final.odb \
+	    SCAN_CHAINS=$(FLOW_BUILD)/reports/scan_chains.txt
+
+check-floorplan-frame:
+	$(MAKE) --no-print-directory -o $(FRAME_BUILD)/6_final.odb -o $(FLOW_BUILD)/2_1_floorplan.odb check-floorplan \
+	    CHECK_DB=$(FRAME_BUILD)/6_final.odb PIN_PLAN=eco
+
+mask-changes: $(FRAME_BUILD)/reports/mask_changes.txt
+
+# ----------------------------------------------------------------------------
+# Port slack
+# ----------------------------------------------------------------------------
+# Worst setup (slow) and hold (fast) of the sw_* inputs, the cand_* outputs
+# and the frame registers' D pins of each revision, on sign-off's
+# parasitics; a report that judges nothing.
+PORT_REPORT := $(CHECKS)/port_slack.txt
+PORT_REVISIONS := slc:$(FLOW_BUILD):$(FUNC_SDC) slc_eco:$(ECO_BUILD):$(ECO_SDC) slc_frame:$(FRAME_BUILD):$(ECO_SDC)
+
+.PHONY: port-slack
+port-slack:
+	@mkdir -p $(CHECKS)
+	@rm -f $(PORT_REPORT)
+	@status=0; \
+	for entry in $(PORT_REVISIONS); do \
+	    IFS=: read revision folder sdc <<< "$$entry"; \
+	    for corner in slow fast; do \
+	        case $$corner in slow) parasitics=$(CORNER_slow) ;; fast) parasitics=$(CORNER_fast) ;; esac; \
+	        PORT_DB=$$folder/6_final.odb PORT_SPEF=build/signoff/$$revision/parasitics/$$parasitics.spef \
+	            PORT_SDC=$$sdc PORT_CORNER=$$corner $(CHECK_OPENROAD) scripts/port_slack.tcl \
+	            > $(CHECKS)/port_slack_$${revision}_$$corner.log 2>&1 || status=1; \
+	        grep -E '^(sw_|cand_|frame|FAIL)' $(CHECKS)/port_slack_$${revision}_$$corner.log \
+	            | sed "s/^/$$revision  /" >> $(PORT_REPORT) || status=1; \
+	    done; \
+	done; \
+	cat $(PORT_REPORT); exit $$status

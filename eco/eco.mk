@@ -93,10 +93,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/6_final
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/def2gds.py
 	@echo "== eco 6_final.gds"
-	klayout -zz -r flow/def2gds.py -rd def=$(ECO_BUILD)/6_final.def -rd gds=$@ -rd top=$(TOP) \
-	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lefs="$(IMAGE_LEFS)" -rd cells="$(GDS_FILES)" > $(ECO_LOGS)/6_gds.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/6_gds.log; rm -f $@; exit 1; }
+	$(call def_to_gds,$(ECO_BUILD),$(ECO_LOGS))
 
 # ----------------------------------------------------------------------------
 # Records
@@ -128,16 +125,17 @@ publish-eco: $(ECO_BUILD)/6_final.gds
 	$(CHECK_OPENROAD) -python scripts/eco_changes.py -- $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb \
 	    runs/eco/cell_changes.txt > $(ECO_LOGS)/eco_changes.log 2>&1 || { tail -5 $(ECO_LOGS)/eco_changes.log; exit 1; }
 
-# The release runs of both revisions, from the repository with the lock
-# beside it, each in a folder of its own; their summaries go to runs/.
+# The release runs of the three revisions, from the repository with the
+# lock beside it, each in a folder of its own; their summaries go to runs/.
 .PHONY: publish-release
 publish-release:
 	@mkdir -p $(LOGS)
 	status=0; \
-	signoff run signoff/slc.toml --release --out build/signoff/slc_release -j $(THREADS) \
-	    > $(LOGS)/release.log 2>&1 || status=1; \
-	signoff run signoff/slc_eco.toml --release --out build/signoff/slc_eco_release -j $(THREADS) \
-	    > $(LOGS)/release_eco.log 2>&1 || status=1; \
-	$(SIGNOFF_LOG_FILTER) $(LOGS)/release.log > runs/route/release.txt; \
-	$(SIGNOFF_LOG_FILTER) $(LOGS)/release_eco.log > runs/eco/release.txt; \
-	tail -n 1 runs/route/release.txt runs/eco/release.txt; exit $$status
+	for revision in slc slc_eco slc_frame; do \
+	    signoff run signoff/$$revision.toml --release --out build/signoff/$${revision}_release -j $(THREADS) \
+	        > $(LOGS)/release_$$revision.log 2>&1 || status=1; \
+	done; \
+	$(SIGNOFF_LOG_FILTER) $(LOGS)/release_slc.log > runs/route/release.txt; \
+	$(SIGNOFF_LOG_FILTER) $(LOGS)/release_slc_eco.log > runs/eco/release.txt; \
+	$(SIGNOFF_LOG_FILTER) $(LOGS)/release_slc_frame.log > runs/frame/release.txt; \
+	tail -n 1 runs/route/release.txt runs/eco/release.txt runs/frame/release.txt; exit $$status

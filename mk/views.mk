@@ -1,12 +1,12 @@
 # ============================================================================
-# views.mk : hand-off views of the base and ECO revisions
+# views.mk : hand-off views of the three revisions
 # ============================================================================
 ifndef FLOW_BUILD
 $(error mk/views.mk needs the Makefile's settings: include it after them)
 endif
 
 VIEWS          := build/views
-VIEW_REVISIONS := slc slc_eco
+VIEW_REVISIONS := slc slc_eco slc_frame
 
 # ----------------------------------------------------------------------------
 # Revisions
@@ -20,6 +20,10 @@ slc_shift_SDC       := constraints/slc_shift.sdc
 slc_eco_DB          := build/eco
 slc_eco_func_SDC    := build/eco/constraints/slc_func.sdc
 slc_eco_shift_SDC   := constraints/slc_shift.sdc
+
+slc_frame_DB        := build/frame
+slc_frame_func_SDC  := build/eco/constraints/slc_func.sdc
+slc_frame_shift_SDC := constraints/slc_shift.sdc
 
 # Sign-off's parasitics, one file a corner
 CORNER_slow := slow_1p08V_125C

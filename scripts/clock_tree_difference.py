@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--base", required=True, type=pathlib.Path)
     parser.add_argument("--eco", required=True, type=pathlib.Path)
     parser.add_argument("--output", required=True, type=pathlib.Path)
+    parser.add_argument("--identical", action="store_true",
+                        help="fail on any change of a figure, for a revision that routes no clock net")
     arguments = parser.parse_args()
 
     base = read_report(arguments.base)
@@ -74,6 +76,11 @@ def main():
         if (before["sinks"], before["macros"]) != (after["sinks"], after["macros"]):
             failures.append(f"{key[1]} at the {key[0]} corner has {after['sinks']} sinks and {after['macros']} "
                             f"macros, the base {before['sinks']} and {before['macros']}")
+        if arguments.identical:
+            for figure in ("min", "max", "skew"):
+                if f"{after[figure]:.3f}" != f"{before[figure]:.3f}":
+                    failures.append(f"{key[1]} {figure} at the {key[0]} corner changed from "
+                                    f"{before[figure]:.3f} to {after[figure]:.3f} ns")
     lines.append("")
     lines.extend(f"FAIL  {failure}" for failure in failures)
     lines.append("clock_tree_difference: " + (f"{len(failures)} failures" if failures else "pass"))

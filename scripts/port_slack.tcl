@@ -1,5 +1,5 @@
 # ============================================================================
-# port_slack.tcl : worst slack of the small-wheel inputs and candidate outputs
+# port_slack.tcl : worst slack at the block ports and frame registers
 # ============================================================================
 # One corner a session, on sign-off's parasitics of that corner:
 #   PORT_DB      final database
@@ -7,8 +7,9 @@
 #   PORT_SDC     the revision's functional SDC
 #   PORT_CORNER  slow (setup) or fast (hold)
 #   LIB_SLOW, SRAM_LIBS_SLOW or LIB_FAST, SRAM_LIBS_FAST
-# Prints one line for sw_* and one for cand_*, each with its worst path's
-# ends. The figures stand beside sign-off's, whose slack items name only
+# Prints one line for sw_*, one for cand_* and one for the D pins of the
+# cand_frame registers, which the slot-order revision rewires, each with
+# its worst path's ends. The figures stand beside sign-off's, whose slack items name only
 # each mode's and corner's worst path; they judge nothing.
 source [file join [file dirname [info script]] views inputs.tcl]
 require_settings {PORT_DB PORT_SPEF PORT_SDC PORT_CORNER} {PORT_DB PORT_SPEF PORT_SDC}
@@ -26,14 +27,14 @@ read_spef $::env(PORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC)
 
-proc worst {delay from to} {
+proc worst {label delay from to} {
     if {$from ne ""} {
-        set paths [find_timing_paths -path_delay $delay -from [get_ports $from] -group_path_count 1]
+        set paths [find_timing_paths -path_delay $delay -from $from -group_path_count 1]
     } else {
-        set paths [find_timing_paths -path_delay $delay -to [get_ports $to] -group_path_count 1]
+        set paths [find_timing_paths -path_delay $delay -to $to -group_path_count 1]
     }
     if {[llength $paths] != 1} {
-        puts "FAIL  no timed path for [expr {$from ne {} ? $from : $to}]"
+        puts "FAIL  no timed path for $label"
         exit 1
     }
     set path [lindex $paths 0]
@@ -41,7 +42,9 @@ proc worst {delay from to} {
         [get_full_name [get_property $path endpoint]]]
 }
 
-lassign [worst $delay sw_* ""] slack start end
+lassign [worst sw_* $delay [get_ports sw_*] ""] slack start end
 puts [format "sw_*   %s %s: %+.3f ns, %s to %s" $check $::env(PORT_CORNER) $slack $start $end]
-lassign [worst $delay "" cand_*] slack start end
+lassign [worst cand_* $delay "" [get_ports cand_*]] slack start end
 puts [format "cand_* %s %s: %+.3f ns, %s to %s" $check $::env(PORT_CORNER) $slack $start $end]
+lassign [worst "cand_frame registers" $delay "" [get_pins u_rank.cand_frame*_reg/D]] slack start end
+puts [format "frame  %s %s: %+.3f ns, %s to %s" $check $::env(PORT_CORNER) $slack $start $end]

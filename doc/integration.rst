@@ -22,15 +22,15 @@ The outline is an L with a bounding box of 2173.44 x 1810.62 um. The notch of
 receiver, and its concave corner is at (1123.68, 907.20). Coordinates are in
 um from the south-west corner of the die. The figures below are those of
 run 019, the clean run of release 1.0 (commit ``0f9f019``,
-runs/019-clean-run.rst), except where run 020 is named. Release 1.0.1
-(run 020, runs/020-repeatable.rst) has the same floorplan, pins and pin
-order; its routed figures are in the README and in that record, and
-differ from run 019's by some picoseconds and cells.
+runs/019-clean-run.rst), except where a later run is named. Releases
+1.0.1 (run 021, the databases of run 020) and 1.1 (run 022) have the same
+floorplan, pins and pin order; their routed figures are in the README and
+in those records, and differ from run 019's by some picoseconds and cells.
 
 2 Revisions
 ===========
 
-The block ships in two revisions. The base ``slc`` is the routed block of the
+The block ships in three revisions. The base ``slc`` is the routed block of the
 full flow. The pin-move ECO ``slc_eco`` is made on the base database for the
 top level's revised floorplan, in which the receiver's ports face west.
 The ECO moves the ``sw_*`` pins, pulls their input buffers and hold delay
@@ -40,33 +40,46 @@ small-wheel trees, and the base paths that the moved nets' new wires slow
 by coupling (sizing and buffering only; registers, macros and the clock
 tree stay as they are). The base was prepared for it: the notch is
 narrower than half the box, which widens the corridor below it, through
-which every moved net runs (runs 015 and 016). The differences between the
-revisions are given below.
+which every moved net runs (runs 015 and 016). The slot-order revision
+``slc_frame`` is made on the final database of ``slc_eco`` from the same
+run, and changes only the field order of the output slots and the wiring
+that carries it (section 11). The differences between the revisions are
+given below.
 
 .. list-table:: Differences between the revisions
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 20 34 24
 
    * - Item
      - slc
      - slc_eco
+     - slc_frame
    * - Small-wheel pins (``sw_*``)
      - Notch's north-facing edge, Metal2
      - Notch's east-facing edge, Metal3
+     - As ``slc_eco``
    * - ``sw_*`` input budget
      - 3.3 ns
+     - 4.4 ns
      - 4.4 ns
    * - ``cand_*`` output budget
      - 3.0 ns
      - 4.2 ns
-   * - Standard cells added, resized or moved against the base
+     - 4.2 ns
+   * - Output slot layout
+     - pT code in bits 11:8 of a slot
+     - As ``slc``
+     - pT code in the top bits (section 11.1)
+   * - Standard cells added, resized or moved
      - None
-     - Run 020: 553 by sign-off's frozen check (limit 2,000): 32 added, 0 removed, 26 resized, 495 moved; 1,336 nets rerouted. The frozen check leaves out the antenna diodes: with the 247 added and 13 moved, 805 of 2,000 (scripts/eco_changes.py, runs/eco/cell_changes.txt)
+     - Against the base, run 020: 553 by sign-off's frozen check (limit 2,000): 32 added, 0 removed, 26 resized, 495 moved; 1,336 nets rerouted. The frozen check leaves out the antenna diodes: with the 247 added and 13 moved, 805 of 2,000 (scripts/eco_changes.py, runs/eco/cell_changes.txt)
+     - None against ``slc_eco`` (limit 0, section 11.3)
    * - Sign-off
-     - Runs 019 and 020, SIGNOFF PASS
-     - Runs 019 and 020, SIGNOFF PASS
+     - Runs 019 to 022, SIGNOFF PASS
+     - Runs 019 to 022, SIGNOFF PASS
+     - Run 022 (SIGNOFF PASS)
 
-Everything else is to be identical in both revisions: the function (the
+Everything else is to be identical in ``slc`` and ``slc_eco``: the function (the
 ECO must be proved equivalent to the frozen RTL), the eight macros and their
 places, the clock-tree cells (buffers and gates), the scan chains, the pins
 on the west and south edges, the supply pins and every other budget. Only the
@@ -81,8 +94,10 @@ unchanged (run 019).
 
 The committed file ``handoff/slc_pin_order.txt`` gives the order and layer
 of the base's pins on each edge. ``scripts/pin_order.tcl`` writes it from the
-routed database, and ``handoff/slc_eco_pin_order.txt`` from the ECO's. The signal pins of each edge are counted below, for
-the ECO as its script places them.
+routed database, ``handoff/slc_eco_pin_order.txt`` from the ECO's and
+``handoff/slc_frame_pin_order.txt`` from that of ``slc_frame``, whose pins
+are those of ``slc_eco``. The signal pins of each edge are counted below,
+for the ECO as its script places them.
 
 ==========================  ======  ====  =======  ==============================
 Edge                        Layer   slc   slc_eco  Ports
@@ -216,6 +231,8 @@ budgets of the functional mode are given below.
      - 6.0 ns
      - 6.0 ns
 
+``slc_frame`` has the budgets of ``slc_eco``.
+
 As an example, an input of the base's big-wheel frame is due about 5.4 ns
 (2.118 + 3.3 ns) after the edge at the block's ``core_clk`` pin at
 the slow corner (run 019). Sign-off's port skew figure reads 0.207 ns in
@@ -302,9 +319,10 @@ Chain  Clock     Flops
 7      hclk      137
 =====  ========  =====
 
-The ECO keeps these chains flop for flop. In run 019 the scan shift
-through all eight chains passed on the final netlist of the base and
-passed on that of the ECO.
+The ECO keeps these chains flop for flop, and ``slc_frame`` leaves every
+scan connection as it is. In run 019 the scan shift through all eight
+chains passed on the final netlist of the base and passed on that of the
+ECO.
 
 9 Resets
 ========
@@ -335,9 +353,10 @@ directly.
 
 ``make views`` builds the views of each revision in a folder of its own.
 The views of the base are in ``build/views/slc/`` (``make views-slc``
-builds them alone) and those of the ECO in ``build/views/slc_eco/``
-(``make views-slc_eco``); both need their revision's sign-off run first,
-which ``make signoff`` makes. Each folder holds the files below, where REV is the revision's
+builds them alone), those of the ECO in ``build/views/slc_eco/``
+(``make views-slc_eco``) and those of ``slc_frame`` in
+``build/views/slc_frame/`` (``make views-slc_frame``). Each needs its
+revision's sign-off run first, which ``make signoff`` makes. Each folder holds the files below, where REV is the revision's
 name. The corners are slow (1.08 V, 125 C), typical (1.2 V,
 25 C) and fast (1.32 V, -40 C).
 
@@ -364,3 +383,114 @@ name. The corners are slow (1.08 V, 125 C), typical (1.2 V,
      - Stand-alone constraints of each mode, with the budgets as numbers
    * - REV_pin_order.txt
      - Pin order and layer on each edge
+
+11 Slot-order revision slc_frame
+================================
+
+``slc_frame`` serves a central-trigger serializer that takes each output
+candidate with its pT code in the top bits, so that it can compare slots
+without unpacking them. It is a metal-only ECO on the final database of
+``slc_eco`` from the same ``make signoff`` run, and the three revisions are
+built, signed off and released together (run 022). How the change is made
+and checked is given in section 8 of Small-wheel coincidence unit:
+specification.
+
+11.1 Ports
+----------
+
+Only the layout of the output slots changes at the ports. The place of each
+slot in ``cand_frame``, the slot order and the empty-slot rule stay as they
+are, and the bits of each field in each revision are given in section 3 of
+Small-wheel coincidence unit: ports, frames, registers and tables. Port
+names, widths and directions, the timing budgets, the pins and the pin
+order are those of ``slc_eco``. A receiver
+must unpack the slots in the layout of the revision that it is connected to.
+
+11.2 Masks
+----------
+
+No cell is added, removed, resized or moved against ``slc_eco``, and signal
+wires run on Metal2 to Metal5 with Metal1 at the cell pins. The layers that
+may change are given below. The exact list of changed masks comes from the
+run: Metal1 to Metal5 and Via1 to Via4 change, and TopVia1, TopMetal1 and every base layer are the same (scripts/mask_changes.py, runs/frame/mask_changes.txt).
+
+.. list-table:: Layers of slc_frame against slc_eco
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - slc_frame
+   * - Every base (FEOL) layer
+     - Unchanged, held by sign-off's frozen check (base_layers)
+   * - Metal1 to Metal5, Via1 to Via4
+     - May change, on the 76 reconnected nets and on the neighbouring nets
+       that the detailed router reworks
+   * - TopVia1, TopMetal1
+     - Unchanged. TopMetal1 is held by the frozen check (layers), and
+       TopVia1, which carries only the grid's via stacks, is the same by
+       the mask comparison.
+   * - TopVia2, TopMetal2
+     - Not used by the block
+
+Sign-off's frozen check also holds the ports, the clock tree, the pins, the
+pin order and the outline against ``slc_eco``. The clock-tree difference of
+``slc_frame`` against ``slc_eco`` shows none (run 022: every insertion
+delay and skew the same to the picosecond).
+
+11.3 Timing
+-----------
+
+The figures of ``slc_frame`` at its sign-off are given below.
+
+.. list-table:: Sign-off of slc_frame, run 022
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - slc_frame
+   * - Setup, func, slow
+     - 0 ns or more
+     - +0.029 ns
+   * - Hold, func, fast
+     - 0 ns or more
+     - +0.054 ns
+   * - ``cand_*`` setup slow, hold fast
+     - 4.2 ns output budget
+     - +2.395 ns, +0.383 ns
+   * - DRC, LVS, antennas
+     - No DRC, LVS clean, no antenna
+     - 0 DRC, LVS clean, no antenna violation
+   * - Cells added, removed, resized or moved
+     - 0
+     - 0
+   * - Nets rerouted
+     - No limit
+     - 107 (76 reconnected)
+
+11.4 Hand-off views
+-------------------
+
+The views of ``slc_frame`` differ from those of ``slc_eco`` as given below.
+
+.. list-table:: Views of slc_frame against slc_eco
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Against slc_eco
+   * - slc_frame.gds
+     - Differs in Metal1 to Metal5 and Via1 to Via4 (section 11.2)
+   * - slc_frame.v, slc_frame_pwr.v
+     - Differ in the D connections of the 76 ``cand_frame`` registers
+       alone (76 lines each)
+   * - slc_frame_slow.spef, slc_frame_typ.spef, slc_frame_fast.spef
+     - Differ on the 76 reconnected nets and the 31 that the router reworked
+   * - slc_frame_slow.lib, slc_frame_typ.lib, slc_frame_fast.lib
+     - Arc values move by 0.037 ns at most at the slow corner (clock to
+       ``cand_frame[58]``, whose output wire the router reworked), 0.021
+       ns typical and 0.011 ns fast
+   * - slc_frame.lef, slc_frame_func.sdc, slc_frame_shift.sdc
+     - The same but for the revision's name
+   * - slc_frame_pin_order.txt
+     - The same but for the database path in its header

@@ -15,6 +15,12 @@ visible at the ports and registers. The algorithm, the pipeline and the
 floorplan are given in the specification (Small-wheel coincidence unit:
 specification).
 
+The block is released in three revisions: ``slc``, ``slc_eco`` and
+``slc_frame``. They have the same ports, frames, registers and tables, except
+the field order of the output slots, which ``slc_frame`` changes (section 3).
+The pins and port budgets of each revision are given in Integration notes of
+slc for the top level.
+
 2 Ports
 =======
 
@@ -88,19 +94,24 @@ angle      17:13  Angle, two's complement, -16 to 15
 quality    20:18  Unsigned, 0 means no segment
 =========  =====  =====================================================
 
-Output slot k occupies ``cand_frame[19k+18:19k]``. Slot 0 holds the highest
-candidate. A slot whose pt field is 0 is empty, and all its bits are 0.
+Output slot k occupies ``cand_frame[19k+18:19k]`` in every revision. Slot 0
+holds the highest candidate. A slot whose pt field is 0 is empty, and all its
+bits are 0. In ``slc_frame`` the pT code sits in the top bits of the slot, so
+that the central-trigger serializer can compare slots without unpacking them.
+The bits of each field in each revision are given below.
 
-=========  =====  =====================================================
-Field      Bits   Meaning
-=========  =====  =====================================================
-roi        7:0    From the big-wheel candidate
-pt         11:8   Output pT code, 0 marks an empty slot
-charge     12     From the big-wheel candidate
-sector     13     0 for sector A (candidates 0 to 3), 1 for sector B
-matched    14     1 when the match level is 1 or more
-segment    18:15  Index (0 to 15) of the best segment, 0 when unmatched
-=========  =====  =====================================================
+=========  ============  =========  ===========================================
+Field      slc, slc_eco  slc_frame  Meaning
+=========  ============  =========  ===========================================
+roi        7:0           14:7       From the big-wheel candidate
+pt         11:8          18:15      Output pT code, 0 marks an empty slot
+charge     12            6          From the big-wheel candidate
+sector     13            5          0 for sector A (candidates 0 to 3), 1 for
+                                    sector B
+matched    14            4          1 when the match level is 1 or more
+segment    18:15         3:0        Index (0 to 15) of the best segment, 0 when
+                                    unmatched
+=========  ============  =========  ===========================================
 
 4 Frame timing and alignment
 ============================

@@ -18,7 +18,8 @@ counters.
 
 The ports, frames, registers and tables are given in Small-wheel coincidence
 unit: ports, frames, registers and tables. This document gives the function,
-the pipeline, the sizes, the floorplan and the clocking.
+the pipeline, the sizes, the floorplan, the clocking and the three revisions
+in which the block is released.
 
 2 Function
 ==========
@@ -87,7 +88,8 @@ segment when matched is 1 and 0 otherwise.
 The rank key of candidate i is {pt, matched, 7 - i}, so a higher pt wins, then
 a match, then the lower candidate number. The keys are distinct. Output slot k
 (0 to 3) takes the candidate with exactly k higher keys. A slot whose candidate
-has pt 0 is empty and all its bits are 0.
+has pt 0 is empty and all its bits are 0. The order of the fields within a
+slot is that of the interface, and it differs in ``slc_frame`` (section 8).
 
 3 Pipeline
 ==========
@@ -567,6 +569,96 @@ cand_* output delay     3.0 ns       4.2 ns
 ahb_* input and output  8.0 ns       8.0 ns
 ======================  ===========  ===========
 
-The insertion delay of each clock tree is at most 2.7 ns and its skew at most
-0.6 ns over every sink, macro clock pins included. The static IR drop is at
-most 3% of the supply on each rail.
+``slc_frame`` has the budgets of the ECO. The insertion delay of each clock
+tree is at most 2.7 ns and its skew at most 0.6 ns over every sink, macro
+clock pins included. The static IR drop is at most 3% of the supply on each
+rail.
+
+8 Revisions
+===========
+
+The block is released in the three revisions listed below. They share the
+function apart from the slot layout, the macros and their places, the clock
+trees and the scan chains. Each later revision is an ECO on the final
+database of the one before it.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Revision
+     - Made from
+     - Change
+   * - ``slc``
+     - The RTL, by the full flow
+     - The base (sections 3 to 7)
+   * - ``slc_eco``
+     - The final database of ``slc``
+     - Pin move. The ``sw_*`` pins move to the notch's east-facing edge in
+       their base order (section 6.3), with the tighter ``sw_*`` and
+       ``cand_*`` budgets of section 7. Its repair adds, sizes and moves
+       cells, and no flop is added.
+   * - ``slc_frame``
+     - The final database of ``slc_eco`` from the same run
+     - Slot order. The fields of every output slot are reordered, with
+       wiring changes only.
+
+8.1 Slot order
+--------------
+
+The central-trigger serializer takes each output candidate with its pT code
+in the top bits, so that it can compare slots without unpacking them.
+``slc_frame`` therefore moves pt to the top bits of each slot and segment
+to the bottom, as section 3 of Small-wheel coincidence unit: ports, frames,
+registers and tables gives. The slot order, the empty-slot rule and every
+other port stay as they are. In the
+RTL the change is the slot assignment of the rank unit (``u_rank``).
+
+The output frame registers are loaded through their clock gate, so the D
+pin of each of the 76 ``cand_frame`` registers is fed directly by its slot
+bit. In the netlist the change is therefore a permutation of those D inputs.
+Every field moves, so each D pin is reconnected to the net of its new slot
+bit. Each changed net is unrouted whole and routed again incrementally,
+with the fill cells left in place. No cell is added, removed, resized or
+moved, so only metal and via layers change. The scan connections (SCD
+pins), the clock tree and every other register are untouched.
+
+A field moves by up to 15 bits within its slot (segment). From each slot
+bit's driving gate to the D pin that it feeds, the Manhattan distance is
+127 um on average in ``slc_eco`` and 149 um after the change, 356 um at
+most (run 022). The new D wires are therefore first tried
+on a copy of the ``slc_eco`` database and read on sign-off's extracted slow-
+and fast-corner timing before the revision is committed to. The limits are
+those of ``slc_eco``, port budgets included. A setup, hold, antenna or DRC
+miss caused by the new wires must be mended by wiring alone, because a cell
+would break the metal-only rule. A miss that wiring cannot mend is recorded
+with its cause.
+
+8.2 Build and verification
+--------------------------
+
+A metal-only change holds only against the database that it starts from.
+The three revisions are therefore built, signed off and released together
+from one ``make signoff`` run, in which ``slc`` and ``slc_eco`` are signed
+off again. This relies on the flow giving the same databases for one commit
+at a fixed thread count, which holds since release 1.0.1 (run 020).
+Sign-off's frozen check of ``slc_frame`` holds the ports, the clock tree,
+the base layers, the pins, the pin order, the outline and TopMetal1 against
+the final database of ``slc_eco``, and allows no cell to be added, removed,
+resized or moved.
+Metal5 is not held, because it carries signals that the detailed router
+reworks beside the changed nets.
+
+The released RTL, model, testbench and vectors stay as they are. The
+slot-order change to the RTL, the model, the testbench and the four-state
+bench is kept as patches, which make applies to a copy of the design. The
+vector generator takes the slot layout from the model, so it needs no
+patch, and the copy's vectors are written by the copy's generator. The
+sign-off of ``slc_frame`` reads a design file for that copy, so that its
+rtl, bench, gate-simulation and power checks read the new layout. Its equivalence
+check proves the layout against the patched RTL synthesized again. The
+released testbench must fail against the patched RTL.
+
+The own checks of ``slc_frame`` are the scan shift through every chain,
+the four-state run on the patched RTL and its netlist, and the clock-tree
+figures against ``slc_eco``, which must be the same to the picosecond.

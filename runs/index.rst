@@ -185,3 +185,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0 and 0 (kit's deck)
      - 45.6% at floorplan
+   * - 022-slot-order
+     - Release 1.1: slot-order revision slc_frame, a metal-only ECO on slc_eco's final database (76 D pins reconnected, 107 nets rerouted, no cell changed); one clean make signoff of b4d7ac5 builds the three revisions, slc and slc_eco identical to run 021's; all three SIGNOFF PASS, release runs pass
+     - slc +0.112, slc_eco +0.029, slc_frame +0.029 (sign-off, slow)
+     - 0 in all three at every corner and mode
+     - slc +0.052, slc_eco +0.054, slc_frame +0.054 (sign-off, fast)
+     - 0 at global route
+     - 0, 0 and 0 (kit's deck)
+     - 45.6% at floorplan

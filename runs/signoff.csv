@@ -36,3 +36,22 @@ slc_eco,setup_slack_ns,0.028776
 slc_eco,synth_cells,35862
 slc_eco,timed_endpoints,13823
 slc_eco,wire_length_um,4.29895e+06
+slc_frame,bench_cycles_per_crossing,3
+slc_frame,bench_latency_cycles,8
+slc_frame,bench_stream_end_ns,1.04794e+06
+slc_frame,bench_stream_start_ns,1.04032e+06
+slc_frame,cell_area_um2,604669
+slc_frame,core_area_um2,3.90153e+06
+slc_frame,die_area_um2,3.93527e+06
+slc_frame,excepted_endpoints,934
+slc_frame,exceptions,16
+slc_frame,frame_disturbance,0
+slc_frame,hold_slack_ns,0.054273
+slc_frame,latency_spread_cycles,0
+slc_frame,max_delays_ns,8
+slc_frame,period_ns,8.3167
+slc_frame,power_mw,64.5848
+slc_frame,setup_slack_ns,0.028643
+slc_frame,synth_cells,35848
+slc_frame,timed_endpoints,13823
+slc_frame,wire_length_um,4.30071e+06

@@ -2,56 +2,56 @@ signoff 1.6d: slc_eco (block, ihp-sg13g2)
 PASS  lock         1 of 1 items passed, 0 s
 PASS  rebuilt      1 of 1 items passed, 0 s
 PASS  design       14 of 14 items passed, 1 s
-PASS  size         2 of 2 items passed, 6 s
-PASS  structure    7 of 7 items passed, 41 s
+PASS  size         2 of 2 items passed, 10 s
+PASS  structure    7 of 7 items passed, 44 s
         note: unread inputs that are listed: 1
-PASS  placement    3 of 3 items passed, 60 s
-PASS  bench        15 of 15 items passed, 88 s
-PASS  crossings    8 of 8 items passed, 93 s
+PASS  bench        15 of 15 items passed, 126 s
+PASS  placement    3 of 3 items passed, 132 s
+PASS  grid         7 of 7 items passed, 134 s
+PASS  equiv        6 of 6 items passed, 144 s
+        note: compared only with scan_en = 0, test_mode = 0
+        note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+PASS  crossings    8 of 8 items passed, 148 s
         note: mode shift only shifts scan chains, and was not searched
         note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
         note: listed with a reason, and not verified: other/core_rst_n
         note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-PASS  grid         7 of 7 items passed, 112 s
-PASS  antenna      1 of 1 items passed, 122 s
-PASS  equiv        6 of 6 items passed, 123 s
-        note: compared only with scan_en = 0, test_mode = 0
-        note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-PASS  parasitics   3 of 3 items passed, 126 s
-PASS  electrical   19 of 19 items passed, 127 s
+PASS  antenna      1 of 1 items passed, 149 s
+PASS  parasitics   3 of 3 items passed, 165 s
+PASS  electrical   19 of 19 items passed, 168 s
         note: antenna diodes count as capacitance, and not as fanout
-PASS  slack        42 of 42 items passed, 129 s
-PASS  corners      12 of 12 items passed, 129 s
+PASS  corners      12 of 12 items passed, 170 s
         note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-PASS  macros       11 of 11 items passed, 155 s
-PASS  coverage     3 of 3 items passed, 197 s
-PASS  constrained  19 of 19 items passed, 234 s
+PASS  slack        42 of 42 items passed, 170 s
+PASS  macros       11 of 11 items passed, 213 s
+PASS  coverage     3 of 3 items passed, 222 s
+PASS  clocks       16 of 16 items passed, 300 s
+PASS  constrained  19 of 19 items passed, 300 s
         note: timed by set_max_delay alone, with no port budget: core_rst_n
-PASS  clocks       16 of 16 items passed, 234 s
-PASS  exceptions   3 of 3 items passed, 234 s
-PASS  sdc          23 of 23 items passed, 237 s
-PASS  frozen       7 of 7 items passed, 261 s
+PASS  exceptions   3 of 3 items passed, 300 s
+PASS  sdc          23 of 23 items passed, 303 s
+PASS  frozen       7 of 7 items passed, 334 s
         note: pins: frozen.except allows 349 changes
         note: pin_order: frozen.except allows 112 changes
-PASS  gatesim      22 of 22 items passed, 368 s
-PASS  rtl          6 of 6 items passed, 464 s
-        note: compared only with scan_en = 0, test_mode = 0
-        note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-PASS  mutants      2 of 2 items passed, 465 s
+PASS  gatesim      22 of 22 items passed, 447 s
+PASS  power        4 of 4 items passed, 544 s
+        note: activity comes from a run without cell delays, so glitch power is left out
+        note: activity is counted from 1.04032e+06 to 1.04794e+06 ns of the run's 1.04798e+06
+PASS  mutants      2 of 2 items passed, 549 s
         note: survivor 9 (all): rtl/slc_ptlut.sv:74: '~table_write' stuck at 1, in the logic of u_ptlut.read_a_q
         note: survivor 13 (all): rtl/slc_sync.sv:17: u_csr.u_request_sync.stage_meta is never reset
         note: control: set aside by rule, without proof, and redrawn: 106, 111. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
-PASS  routing      6 of 6 items passed, 475 s
+PASS  rtl          6 of 6 items passed, 559 s
+        note: compared only with scan_en = 0, test_mode = 0
+        note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+PASS  routing      6 of 6 items passed, 566 s
         note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-PASS  power        4 of 4 items passed, 480 s
-        note: activity comes from a run without cell delays, so glitch power is left out
-        note: activity is counted from 1.04032e+06 to 1.04794e+06 ns of the run's 1.04798e+06
-PASS  ir           2 of 2 items passed, 611 s
+PASS  ir           2 of 2 items passed, 708 s
         note: static, with ideal supplies: VDD over its 55 pin shapes on TopMetal1; VSS over its 53 pin shapes on TopMetal1
-PASS  lvs          11 of 11 items passed, 709 s
+PASS  lvs          11 of 11 items passed, 822 s
         note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
-PASS  drc          3 of 3 items passed, 1623 s
+PASS  drc          3 of 3 items passed, 1709 s
         note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
         note: density was not checked
 N/A   levels       no macro is a hardened block with a gds and no netlist

@@ -11,8 +11,28 @@ serializer 8 cycles after the big-wheel strobe. A 32-bit AHB-Lite slave on the
 
 ![Routed layout of the base, run 020](runs/route/layout.png)
 
-**Release 1.0.1** is the design of commit `a8dd2f7`, built in one call
-of `make signoff THREADS=8 SIGNOFF_ARGS=--record` on an empty build
+**Release 1.1** is the design of commit `b4d7ac5` (merged into this
+branch as `c64ccdd`), built in one call of
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` on an empty build folder
+(run 022, runs/022-slot-order.rst). It adds a third revision, `slc_frame`,
+whose output slots carry the pT code in their top bits for the
+central-trigger serializer (slot layouts in the interface's section 3).
+`slc_frame` is a metal-only ECO on the final database of `slc_eco` from
+the same run: the D pins of the 76 `cand_frame` registers are connected
+to their new slot bits and the changed nets routed again, with no cell
+added, removed, resized or moved. The three revisions end SIGNOFF PASS at
+every corner and mode with the lock compared, their own checks pass, and
+`signoff run --release` passes for each (31, 32 and 32 checks passed).
+`slc` and `slc_eco` are those of
+release 1.0.1 byte for byte (run 022 built every database of run 021
+again). `slc_frame` reads +0.029 ns of setup and +0.054 ns of hold at its
+worst corners, as `slc_eco`, with 107 nets rerouted (76 reconnected) and
+Metal1 to Metal5 and Via1 to Via4 changed; TopMetal1 and every base layer
+are the same. Its pins, pin order, outline and LEF abstract are those of
+`slc_eco`; only the slot layout differs at its ports.
+
+**Release 1.0.1** (tag `v1.0.1`) is the design of commit `a8dd2f7`,
+built in one call of `make signoff THREADS=8 SIGNOFF_ARGS=--record` on an empty build
 folder (run 021, runs/021-clean-release.rst): both revisions end SIGNOFF
 PASS at every corner and mode, with the lock compared, the own checks
 pass on both, and `signoff run --release` passes for each revision (slc:
@@ -38,48 +58,40 @@ rounds count a small-wheel driver within a tenth of its limit as over
 and open base paths below +0.010 ns; and every stage runs under a stall
 limit and a wall-time budget.
 
-The one call built the base `slc` through its repair rounds on
-sign-off's extraction; its sign-off; the pin-move ECO `slc_eco` on a
-copy of the base's final database (the small-wheel pins moved to the
-notch's east-facing edge, their input cells and diodes pulled after
-them, up to four repair rounds); its sign-off; the own checks of both
-and the hand-off views. It ran from 02:57 to 06:15 on 26 December
-(3 h 19 min), on 8 threads of a 15-core machine that also ran another
-build for part of the time.
-
 ## Targets and results
 
 Figures are sign-off's (three corners, its own extraction) unless the
-source says otherwise, all from run 021 (commit `a8dd2f7`), which are
-those of run 020 (commit `6fae89c`, the same databases); the own checks
-ran on the same databases in the same run. Sign-off excerpts:
-runs/route/signoff_excerpt.txt and runs/eco/signoff_excerpt.txt.
+source says otherwise, all from run 022 (commit `b4d7ac5`); those of
+`slc` and `slc_eco` equal run 021's, whose databases run 022 built again
+byte for byte. The own checks ran on the same databases in the same run.
+Sign-off excerpts: runs/route/signoff_excerpt.txt,
+runs/eco/signoff_excerpt.txt and runs/frame/signoff_excerpt.txt.
 
-| Target | Requirement | slc (base) | slc_eco (pin move) | Source |
-|---|---|---|---|---|
-| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.112 ns slow, +2.472 typical, +3.308 fast | +0.029 ns slow, +1.582 typical, +2.308 fast | sign-off |
-| Setup, shift | 40 ns | +3.180 ns slow, +5.135 typical, +6.257 fast | +3.138 ns slow, +5.112 typical, +6.243 fast | sign-off |
-| Hold, func | every corner | +0.052 ns fast, +0.118 typical, +0.208 slow | +0.054 ns fast, +0.128 typical, +0.214 slow | sign-off |
-| Hold, shift | every corner | +0.052 ns fast, +0.118 typical, +0.208 slow | +0.054 ns fast, +0.128 typical, +0.215 slow | sign-off |
-| TNS | 0 | 0 at every corner and mode | 0 at every corner and mode | sign-off |
-| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | sw_* +1.360 ns setup slow, +0.053 hold fast; cand_* +3.572 setup slow, +0.391 hold fast | sw_* +0.314 ns setup slow, +0.066 hold fast; cand_* +2.386 setup slow, +0.386 hold fast | scripts/port_slack.tcl on sign-off's parasitics |
-| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 1.904 to 2.408 ns slow, 0.838 to 1.065 fast | 1.915 to 2.424 ns slow (+0.016 on the latest), 0.842 to 1.071 fast (+0.006) | own check, extracted |
-| Skew, core_clk | at most 0.6 ns | 0.504 ns slow, 0.227 fast | 0.509 ns slow, 0.229 fast | own check, extracted |
-| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.592 ns, 0.016 ns slow; 0.248 ns, 0.012 ns fast | 0.592 ns, 0.013 ns slow; 0.248 ns, 0.010 ns fast | own check, extracted |
-| Slew, capacitance, fanout | Liberty limits | electrical check passes | electrical check passes | sign-off |
-| Routing, DRC, LVS, antennas | no overflow, no DRC, LVS clean, no antenna | 0 DRC, LVS clean, antenna check passes | 0 DRC, LVS clean, antenna check passes | sign-off |
-| Static IR drop | 3% per rail, fed at the TopMetal1 pins | VDD 19.4 mV (1.62%), VSS 16.5 mV (1.38%) | VDD 19.6 mV (1.63%), VSS 16.5 mV (1.38%) | sign-off |
-| Power | workload stream | 63.2 mW | 64.6 mW | sign-off |
-| Die area | at most 3,940,000 um2 | 3,935,274 um2 | same outline | sign-off |
-| ECO disturbance | at most 2,000 cells added, removed, resized or moved; no flop added | not applicable | 553 by sign-off (32 added, 0 removed, 26 resized, 495 moved), 805 with the 247 added and 13 moved antenna diodes (scripts/eco_changes.py); 1,336 nets rerouted; frozen check: ports, logic, clock tree, pins, pin order and outline unchanged | sign-off, own count |
-| Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | pass, same chains | own check |
-| Four-state | no unknown control output after reset | pass, RTL and netlist | same RTL | own check |
-| Latency | constant, at most 9 cycles | 8 cycles in every bench run | 8 cycles (same RTL, equivalence proved) | bench, sign-off goals |
-| Throughput | one crossing per 3 cycles | 3.000 cycles per crossing | 3.000 | bench, test=workload |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed | passed | sign-off |
-| Size | about 32,000 cells | 35,862 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11); 46,301 placed | same netlist; 46,580 placed | sign-off |
-| Utilization | 46% at floorplan | 45.6% at floorplan | same floorplan | run 016 |
-| Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | sign-off |
+| Target | Requirement | slc (base) | slc_eco (pin move) | slc_frame (slot order) | Source |
+|---|---|---|---|---|---|
+| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.112 ns slow, +2.472 typical, +3.308 fast | +0.029 ns slow, +1.582 typical, +2.308 fast | +0.029 ns slow, +1.582 typical, +2.308 fast | sign-off |
+| Setup, shift | 40 ns | +3.180 ns slow, +5.135 typical, +6.257 fast | +3.138 ns slow, +5.112 typical, +6.243 fast | +3.126 ns slow, +5.105 typical, +6.240 fast | sign-off |
+| Hold, func | every corner | +0.052 ns fast, +0.118 typical, +0.208 slow | +0.054 ns fast, +0.128 typical, +0.214 slow | +0.054 ns fast, +0.128 typical, +0.214 slow | sign-off |
+| Hold, shift | every corner | +0.052 ns fast, +0.118 typical, +0.208 slow | +0.054 ns fast, +0.128 typical, +0.215 slow | +0.054 ns fast, +0.128 typical, +0.214 slow | sign-off |
+| TNS | 0 | 0 at every corner and mode | 0 at every corner and mode | 0 at every corner and mode | sign-off |
+| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | sw_* +1.360 ns setup slow, +0.053 hold fast; cand_* +3.572 setup slow, +0.391 hold fast | sw_* +0.314 ns setup slow, +0.066 hold fast; cand_* +2.386 setup slow, +0.386 hold fast | sw_* +0.314 ns setup slow, +0.065 hold fast; cand_* +2.395 setup slow, +0.383 hold fast; cand_frame D pins +1.316 setup slow (slc_eco +1.447), +0.211 hold fast (+0.201) | scripts/port_slack.tcl on sign-off's parasitics |
+| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 1.904 to 2.408 ns slow, 0.838 to 1.065 fast | 1.915 to 2.424 ns slow (+0.016 on the latest), 0.842 to 1.071 fast (+0.006) | as slc_eco, to the picosecond (own check, --identical) | own check, extracted |
+| Skew, core_clk | at most 0.6 ns | 0.504 ns slow, 0.227 fast | 0.509 ns slow, 0.229 fast | as slc_eco | own check, extracted |
+| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.592 ns, 0.016 ns slow; 0.248 ns, 0.012 ns fast | 0.592 ns, 0.013 ns slow; 0.248 ns, 0.010 ns fast | as slc_eco | own check, extracted |
+| Slew, capacitance, fanout | Liberty limits | electrical check passes | electrical check passes | electrical check passes | sign-off |
+| Routing, DRC, LVS, antennas | no overflow, no DRC, LVS clean, no antenna | 0 DRC, LVS clean, antenna check passes | 0 DRC, LVS clean, antenna check passes | 0 DRC, LVS clean, antenna check passes; no jumper needed | sign-off |
+| Static IR drop | 3% per rail, fed at the TopMetal1 pins | VDD 19.4 mV (1.62%), VSS 16.5 mV (1.38%) | VDD 19.6 mV (1.63%), VSS 16.5 mV (1.38%) | VDD 19.6 mV (1.63%), VSS 16.5 mV (1.38%) | sign-off |
+| Power | workload stream | 63.2 mW | 64.6 mW | 64.6 mW | sign-off |
+| Die area | at most 3,940,000 um2 | 3,935,274 um2 | same outline | same outline | sign-off |
+| ECO disturbance | at most 2,000 cells added, removed, resized or moved; no flop added | not applicable | 553 by sign-off (32 added, 0 removed, 26 resized, 495 moved), 805 with the 247 added and 13 moved antenna diodes (scripts/eco_changes.py); 1,336 nets rerouted; frozen check: ports, logic, clock tree, pins, pin order and outline unchanged | 0 cells added, removed, resized or moved against slc_eco (limit 0); 107 nets rerouted, 76 of them reconnected; ports, clock tree, base layers (fill included), pins, pin order, outline and TopMetal1 unchanged; Metal1 to Metal5 and Via1 to Via4 change | sign-off, own count |
+| Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | pass, same chains | pass, same chains | own check |
+| Four-state | no unknown control output after reset | pass, RTL and netlist | same RTL | pass, patched RTL and its netlist | own check |
+| Latency | constant, at most 9 cycles | 8 cycles in every bench run | 8 cycles (same RTL, equivalence proved) | 8 cycles on the patched bench | bench, sign-off goals |
+| Throughput | one crossing per 3 cycles | 3.000 cycles per crossing | 3.000 | 3.000 | bench, test=workload |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed | passed | passed on the patched copy | sign-off |
+| Size | about 32,000 cells | 35,862 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11); 46,301 placed | same netlist; 46,580 placed | 35,848 cells at synthesis of the patched RTL; 46,580 placed, the cells of slc_eco | sign-off |
+| Utilization | 46% at floorplan | 45.6% at floorplan | same floorplan | same floorplan | run 016 |
+| Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed | sign-off |
 
 The flow's own timing view reads the worst setup and hold within 1 ps of
 sign-off on the same database (runs 008, 014 and 018).
@@ -103,11 +115,11 @@ report, a review or a failing test, named in its commit.
 | tests/cases/ | vectors written by the model's generator |
 | constraints/ | SDC of the functional and scan-shift modes |
 | flow/ | Yosys and OpenROAD scripts of the base, one per stage |
-| eco/ | pin-move ECO scripts on the base's routed database, its constraint patch and make rules |
+| eco/ | pin-move ECO scripts on the base's routed database, its constraint patch and make rules; eco/frame/ the slot-order ECO's stage scripts and the patches of its design copy |
 | mk/ | make rules of the hand-off views |
 | scripts/ | own checks, view writers, pin order generator |
 | handoff/ | committed pin order of each revision, generated from its database |
-| signoff/ | sign-off configurations of both revisions and the locked limits |
+| signoff/ | sign-off configurations of the three revisions and the locked limits |
 | runs/ | run table, run records, pictures and report excerpts |
 
 ## Tools
@@ -115,8 +127,8 @@ report, a review or a failing test, named in its commit.
 The flow needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
 KLayout, Python 3 with pytest, GNU patch, the IHP SG13G2 PDK in `$PDK_ROOT`
 and the OpenROAD flow scripts' platform files in `$FLOW_HOME`. The sign-off
-is the machine's `signoff` command, configured in `signoff/slc.toml` and
-`signoff/slc_eco.toml`. Only its SIGNOFF PASS counts as signed off.
+is the machine's `signoff` command, configured in `signoff/slc.toml`,
+`signoff/slc_eco.toml` and `signoff/slc_frame.toml`. Only its SIGNOFF PASS counts as signed off.
 
 ## Use
 
@@ -128,7 +140,9 @@ It runs the model's tests, `signoff run signoff/slc.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 the floorplan check, `signoff run --early` on the placed database, and for
 the ECO `signoff run signoff/slc_eco.toml --only lock,design` on its patched
-constraints and the pin-side check of its pin move on the placed database.
+constraints and the pin-side check of its pin move on the placed database,
+and for the slot-order revision `signoff run signoff/slc_frame.toml --only
+lock,design,bench` on its patched design copy.
 `make place` builds the placed database in build/flow/, and each stage is
 redone only when the content of its inputs changes.
 
@@ -137,22 +151,37 @@ redone only when the content of its inputs changes.
 rebuilds every stage of the base from synthesis to the GDS
 (build/flow/6_final.gds), repairing the routed block in up to five rounds
 on the parasitics that sign-off extracts (stages 5_3 to 5_7). It then runs
-`signoff run signoff/slc.toml` while `make eco` builds the ECO in build/eco
-on a copy of the base's final database, signs off the ECO with
-`signoff/slc_eco.toml`, runs the own checks on both revisions (scan shift,
-four-state run, insertion delay and skew per domain and corner, and for the
-ECO the difference from the base and the pin-side check), and builds the
-hand-off views. With `SIGNOFF_ARGS=--record` it renews runs/signoff.csv,
-whose figures later runs are held to.
+`signoff run signoff/slc.toml` while `make eco` builds the pin-move ECO in
+build/eco on a copy of the base's final database and `make frame-design
+frame-synth` writes the slot-order revision's patched design copy and its
+netlist; then `signoff/slc_eco.toml` while `make frame` builds `slc_frame`
+in build/frame on a copy of `slc_eco`'s final database (stages 1_connect,
+2_route, 6_final); then `signoff/slc_frame.toml`. It runs the own checks of
+the three revisions (scan shift, four-state run, insertion delay and skew
+per domain and corner, for the ECOs the difference from the revision they
+start from and the pin-side check, for `slc_frame` the four-state run on
+its patched RTL, the released bench's expected failure on it and the
+masks against `slc_eco`), the port slack of each, and builds the hand-off
+views. With `SIGNOFF_ARGS=--record` it renews runs/signoff.csv, whose
+figures later runs are held to.
 
-Every layout stage and both sign-off runs run under `flow/watch.py`. It
+`make frame-design` applies the patches in eco/frame/ (rank unit's slot
+assignment, model layout, bench, four-state bench) to a copy under
+build/frame/design and writes its design file with vectors from the
+copy's generator; the released RTL, model, bench and vectors stay as they
+are. `make frame-released-bench` passes only when the released bench
+fails on the patched RTL (runs/frame/released_bench.txt).
+
+Every layout stage and every sign-off run runs under `flow/watch.py`. It
 stops a stage whose detailed router has not lowered its violation count
 for `ROUTE_STALL_PASSES` passes (10), with an error (FLW-0301) that names
 the violations and their place from the router's report of the last
 pass, and it stops whatever runs when the wall-time budget of the make
 call ends (`BUDGET_MINUTES`, 300 minutes from its start, FLW-0302), so
-that a run leaves a working session time to land. In run 021 the
-whole took 3 h 19 min from an empty folder in one call of make.
+that a run leaves a working session time to land. In run 021 the two
+revisions took 3 h 19 min from an empty folder in one call of make, and
+in run 022 the three took 4 h 02 min, both with the other run on the same
+15 cores for part of the time.
 
 Two builds of one commit at one thread count gave the same databases,
 byte for byte, in every stage of both revisions in run 020, one of them
@@ -173,17 +202,19 @@ the ECO reach estimate of `make eco-reach` to runs/route, and `make
 publish-eco` the ECO's picture and excerpts of its timing, sign-off and
 clock-tree difference to runs/eco, with both sign-off summaries and the
 ECO's cell count of `scripts/eco_changes.py`; `make publish-release` runs
-`signoff run --release` for both revisions and writes their summaries to
-runs/route/release.txt and runs/eco/release.txt. The summaries leave out
+`signoff run --release` for the three revisions and writes their summaries
+to runs/route/release.txt, runs/eco/release.txt and runs/frame/release.txt;
+`make publish-frame` copies `slc_frame`'s picture, reconnections, mask
+comparison, clock-tree difference and sign-off excerpt to runs/frame. The summaries leave out
 the build machine's log folder and, in a checkout without the lock, the
 lock check's N/A line.
 
 ## Open items
 
-signoff/pending holds no row: every check of both revisions passes.
+signoff/pending holds no row: every check of the three revisions passes.
 
 - Setup margins are small: +0.112 ns in the base and +0.029 ns in the
-  ECO at the slow corner (run 020). The repair rounds repair until setup
+  ECO and in `slc_frame` at the slow corner (runs 021 and 022). The repair rounds repair until setup
   reads +0.010 ns on the flow's view, which reads sign-off's figure to
   within a picosecond; the ECO's rounds now also open base paths between
   zero and that floor.
@@ -202,6 +233,15 @@ signoff/pending holds no row: every check of both revisions passes.
   against 279 with the diodes); its 495 cells moved are 8 more than the
   own count of cells with a function, and report.json does not say which
   diodes they are (run 020, section 5).
+- `slc_frame` is metal-only against the `slc_eco` of the same run only.
+  Its ECO stages read `slc_eco`'s final database of that run, and its
+  frozen check compares the two; the four clean builds of runs 020 to 022
+  gave one `slc_eco`, but a build with other tools or another thread
+  count has not been compared.
+- The released bench reads only the released slot layout, and the patched
+  bench only the new one; `make frame-released-bench` shows the first
+  failing on `slc_frame`'s RTL, and no bench runs one copy of the RTL in
+  both layouts.
 - The late-sink move of the clock trim ignores the macros between a sink
   and its new buffer; the latest core_clk sink comes from it
   (runs/011-clock-skew.rst).

@@ -16,6 +16,22 @@ set dbu   [$block getDbUnitsPerMicron]
 set before [cell_snapshot $block]
 
 remove_fillers
+
+# The small-wheel trees lose their wires before global routing starts.
+# Started on them, the incremental global router counts their tracks as
+# used and gives them back under each wire's gcells once the trees' pins
+# and cells move. The wires that ran to the old pins below the notch so
+# gave back vertical capacity into the gcell that the notch covers all
+# but 0.48 um of, which the region adjustment of set_eco_routing_capacity
+# had removed; there the detailed router was left with 600 to 680 of its
+# 710 violations after ten passes (run 023).
+lassign [small_wheel_trees $block] tree_nets tree_insts
+foreach net $tree_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

@@ -308,7 +308,56 @@ proc set_eco_routing_capacity {} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
+    set_notch_column_capacity
     utl::info FLW 222 "ECO global routing adjustments: Metal2 0.20, Metal3 0.40, Metal4 0.0, Metal5 0.10"
+}
+
+# The gcells are 7.2 um from the die's origin, so the gcell column that
+# holds the notch's east-facing edge (x 1123.68 um) starts 0.48 um west
+# of it, and its gcell above the corner is free over that strip alone,
+# which holds no Metal2 or Metal4 track beside the notch. The notch's
+# obstruction leaves that gcell's vertical edge to the row below with
+# capacity: on the bases of runs 021 and 023 the global router guided
+# 14 to 20 moved nets down through it, and the detailed router was left
+# with most of its violations at the corner. A region adjustment of 1.0 removes
+# the Metal2 and Metal4 capacity of every gcell east of the column west
+# of the edge, from the row below the corner upwards. The router keeps a
+# region's first gcell column and row as they are at 1.0, so the region
+# starts one gcell west and one below: the edge's own gcell column, where
+# the pins stand, keeps its capacity. The gcells are read from the
+# database's global routing grid.
+proc set_notch_column_capacity {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        utl::error FLW 228 "no global routing grid in the database"
+    }
+    lassign [notch_corner $block] corner_x corner_y
+    set columns {}
+    foreach x [$grid getGridX] {
+        if {$x <= $corner_x} {
+            lappend columns $x
+        }
+    }
+    set rows {}
+    foreach y [$grid getGridY] {
+        if {$y < $corner_y} {
+            lappend rows $y
+        }
+    }
+    if {[llength $columns] < 2 || [llength $rows] < 2} {
+        utl::error FLW 234 "no gcell west of and below the notch's corner"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set region [list [expr {([lindex $columns end-1] + 1) / double($dbu)}] \
+        [expr {([lindex $rows end-1] + 1) / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    foreach layer {Metal2 Metal4} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    utl::info FLW 229 [format "Metal2 and Metal4 global routing capacity removed from the gcells east of x %.2f um, from y %.2f um up" \
+        [expr {[lindex $columns end] / double($dbu)}] [expr {[lindex $rows end] / double($dbu)}]]
 }
 
 # Routes again every net that the round changed. Global routing was

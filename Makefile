@@ -47,6 +47,11 @@ MAX_ROUTING_LAYER  := Metal5
 # Share of tracks global routing leaves free on Metal2, Metal3, Metal4, Metal5
 GRT_ADJUSTMENTS    ?= 0.50 0.50 0.10 0.15
 HOLD_MARGIN_NS     := 0.05
+# The routed rounds of the base and the ECO repair hold to this margin:
+# release 1.2 keeps release 1.1's worst hold slack (+0.052 ns for slc,
+# +0.054 ns for slc_eco by sign-off), and at 0.05 ns the base's rounds
+# stopped at +0.050 ns (run 023).
+ROUTE_HOLD_MARGIN_NS := 0.06
 SMALL_WHEEL_REGS   := sw_frame_q sw_bcid_q segment_q
 
 FLOW_BUILD := build/flow
@@ -55,7 +60,7 @@ LOGS       := $(FLOW_BUILD)/logs
 
 export FLOW_BUILD PLATFORM_DIR THREADS MATCH_SEGMENTS CORE_PERIOD_PS UTILIZATION PLACE_DENSITY
 export CAND_OUTPUT_ECO_NS SW_INPUT_ECO_NS REPAIR_PASSES MAX_ROUTING_LAYER GRT_ADJUSTMENTS SMALL_WHEEL_REGS SRAM_LEFS SRAM_LIBS_SLOW RTL_FILES
-export SRAM_LIBS_FAST SRAM_LIBS_TYP HOLD_MARGIN_NS FUNC_SDC
+export SRAM_LIBS_FAST SRAM_LIBS_TYP HOLD_MARGIN_NS ROUTE_HOLD_MARGIN_NS FUNC_SDC
 export LIB_SLOW := $(STDCELL_LIB)
 export LIB_FAST := $(STDCELL_FAST)
 export LIB_TYP  := $(STDCELL_TYP)
@@ -223,7 +228,7 @@ ECO_FILES := flow/route_eco.tcl flow/views.tcl flow/extract.tcl $(COMMON) $(FLOW
 route-eco: $(FLOW_BUILD)/5_7_route_eco.odb
 
 $(STAMPS)/5_3_route_eco: $(FLOW_BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(FLOW_BUILD)/5_3_route_eco.odb: export ECO_IN  := 5_2_route
 $(FLOW_BUILD)/5_3_route_eco.odb: export ECO_OUT := 5_3_route_eco
@@ -236,7 +241,7 @@ $(FLOW_BUILD)/5_3_route_eco.odb: $(STAMPS)/5_3_route_eco
 # run 014 at +0.017 ns; the narrower notch's build read -0.250, -0.190 and
 # -0.159 ns after them (run 017), so two rounds were added.
 $(STAMPS)/5_4_route_eco: $(FLOW_BUILD)/5_3_route_eco.odb FORCE
-	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(FLOW_BUILD)/5_4_route_eco.odb: export ECO_IN  := 5_3_route_eco
 $(FLOW_BUILD)/5_4_route_eco.odb: export ECO_OUT := 5_4_route_eco
@@ -244,7 +249,7 @@ $(FLOW_BUILD)/5_4_route_eco.odb: $(STAMPS)/5_4_route_eco
 	$(call run_stage,5_4_route_eco,route_eco)
 
 $(STAMPS)/5_5_route_eco: $(FLOW_BUILD)/5_4_route_eco.odb FORCE
-	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(FLOW_BUILD)/5_5_route_eco.odb: export ECO_IN  := 5_4_route_eco
 $(FLOW_BUILD)/5_5_route_eco.odb: export ECO_OUT := 5_5_route_eco
@@ -252,7 +257,7 @@ $(FLOW_BUILD)/5_5_route_eco.odb: $(STAMPS)/5_5_route_eco
 	$(call run_stage,5_5_route_eco,route_eco)
 
 $(STAMPS)/5_6_route_eco: $(FLOW_BUILD)/5_5_route_eco.odb FORCE
-	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(FLOW_BUILD)/5_6_route_eco.odb: export ECO_IN  := 5_5_route_eco
 $(FLOW_BUILD)/5_6_route_eco.odb: export ECO_OUT := 5_6_route_eco
@@ -260,7 +265,7 @@ $(FLOW_BUILD)/5_6_route_eco.odb: $(STAMPS)/5_6_route_eco
 	$(call run_stage,5_6_route_eco,route_eco)
 
 $(STAMPS)/5_7_route_eco: $(FLOW_BUILD)/5_6_route_eco.odb FORCE
-	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< $(ECO_FILES) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(FLOW_BUILD)/5_7_route_eco.odb: export ECO_IN  := 5_6_route_eco
 $(FLOW_BUILD)/5_7_route_eco.odb: export ECO_OUT := 5_7_route_eco

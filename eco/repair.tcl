@@ -156,7 +156,7 @@ lassign [slowed_base_paths $in_tree $setup_floor] slowed_nets slowed_insts
 set open_nets [concat $tree_nets $slowed_nets]
 freeze_outside $block $open_nets [lsort -unique [concat $tree_insts $slowed_insts [side_loads $open_nets]]]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_NS) -skip_buffer_removal
 thaw $block
 # The nets that the round routes again get their diodes before routing,
 # as in the move stage: the far loads of each changed cell's nets.

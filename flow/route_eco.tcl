@@ -220,11 +220,11 @@ proc over_limit_drivers {} {
 }
 
 # A round that finds nothing to repair writes its input unchanged. Setup
-# counts as repaired from +0.010 ns: the rounds of run 018 stopped at
-# +0.001 ns, which sign-off read as +0.001 too, and two builds of one
-# commit at one thread count differ from the resize stage on, so a round
-# that ends within a picosecond of zero may end below it in the next build.
-set setup_floor 0.010
+# counts as repaired from +0.115 ns: release 1.2 keeps release 1.1's worst
+# setup slack, +0.112 ns by sign-off, and the rounds' own view reads
+# sign-off's worst setup within a picosecond. At a floor of +0.010 ns
+# and a margin of 0.1 ns the rounds stopped at +0.104 ns (run 023).
+set setup_floor 0.115
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set antennas    [check_antennas -report_file $reports/${out_stage}_antennas_before.txt]
@@ -319,8 +319,9 @@ dict for {name checks} $over_limit {
 utl::info FLW 118 "$cap_buffers drivers over their slew or capacitance limit buffered at the pin"
 # The nets that a round changes are routed anew and read worse once
 # extracted than their placement estimate: rounds that repaired to +0.05 ns
-# read -0.286 and -0.114 ns after routing (run 007). The margin is 0.1 ns.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
+# read -0.286 and -0.114 ns after routing (run 007). The margin is 0.12 ns,
+# above the floor of +0.115 ns that a round counts as repaired.
+repair_timing -setup -setup_margin 0.12 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -331,7 +332,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buf
 set hold_cells 0
 for {set round 1} {$round <= 4} {incr round} {
     set short {}
-    foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN_NS) \
+    foreach path [find_timing_paths -path_delay min -slack_max $::env(ROUTE_HOLD_MARGIN_NS) \
             -group_path_count 1000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
         set inst [$block findInst [file dirname [get_full_name $pin]]]
@@ -349,7 +350,7 @@ for {set round 1} {$round <= 4} {incr round} {
             -buffer_name sram_hold_$hold_cells -net_name sram_hold_net_$hold_cells
     }
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 10 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_NS) -max_buffer_percent 10 -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
 # Legalize the new and resized cells only

@@ -105,8 +105,13 @@ set worst_hold  [sta::worst_slack -min]
 set antennas    [check_antennas -report_file $reports/eco_${out_stage}_antennas_before.txt]
 utl::info FLW 232 [format "before the round: setup %.3f ns, hold %.3f ns, %d drivers over a slew or capacitance limit or within a tenth of it, %d antenna nets" \
     $worst_setup $worst_hold [llength $drivers] $antennas]
-# Setup counts as repaired from +0.010 ns, as in the base's rounds.
-set setup_floor 0.010
+# Setup counts as repaired from +0.035 ns: release 1.2 keeps slc_eco's
+# worst setup slack of release 1.1, +0.029 ns by sign-off, and the
+# rounds' own view reads sign-off within a picosecond. A base path below
+# the floor is one that the moved nets slowed, as the base's rounds end
+# at +0.115 ns or more. At +0.010 ns the rounds of release 1.1 stopped at
+# +0.029 ns, where they happened to end.
+set setup_floor 0.035
 if {$worst_setup >= $setup_floor && $worst_hold >= 0 && [llength $drivers] == 0 && $antennas == 0} {
     utl::info FLW 233 "nothing to repair: $out_stage is $in_stage"
     save_stage $out_stage

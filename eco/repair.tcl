@@ -126,6 +126,25 @@ if {$worst_setup >= $setup_floor && $worst_hold >= 0 && [llength $drivers] == 0 
 set before [cell_snapshot $block]
 global_route -start_incremental
 
+# An sg13g2_buf_8 beside the output pin NAME takes over all its loads.
+# insert_buffer adds a number to the names it is given, and returns the
+# new instance.
+proc buffer_at_pin {name buffer_name net_name} {
+    set pin [get_pins $name]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        utl::error FLW 236 "no position for $name"
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name $buffer_name -net_name $net_name]
+    if {$buffer eq ""} {
+        utl::error FLW 240 "insert_buffer made no buffer on $name"
+    }
+    return $buffer
+}
+
 # Each driver over a slew or capacitance limit on the extracted wires gets
 # an sg13g2_buf_8 beside its pin, which takes over all its loads. Its
 # loads include the frozen port registers, whose pins insert_buffer does
@@ -136,19 +155,9 @@ global_route -start_incremental
 # limits pass (net14041, RSZ-3006, run 018).
 set drive_buffers 0
 foreach name $drivers {
-    set pin [get_pins $name]
-    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     incr drive_buffers
-    # insert_buffer adds a number to the names it is given, and returns
-    # the new instance.
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_drive_buffer_${out_stage}_$drive_buffers \
-        -net_name eco_drive_net_${out_stage}_$drive_buffers]
-    if {$buffer eq ""} {
-        utl::error FLW 240 "insert_buffer made no buffer on $name"
-    }
+    set buffer [buffer_at_pin $name eco_drive_buffer_${out_stage}_$drive_buffers \
+        eco_drive_net_${out_stage}_$drive_buffers]
     set buffer_inst [sta::sta_to_db_inst $buffer]
     lappend tree_insts [$buffer_inst getName]
     foreach iterm [$buffer_inst getITerms] {
@@ -161,6 +170,44 @@ lassign [slowed_base_paths $in_tree $setup_floor] slowed_nets slowed_insts
 set open_nets [concat $tree_nets $slowed_nets]
 freeze_outside $block $open_nets [lsort -unique [concat $tree_insts $slowed_insts [side_loads $open_nets]]]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
+# A gate that still drives its net at over 0.8 ns of slew on a path
+# below the floor gets an sg13g2_buf_8 beside its output pin, which takes
+# over all its loads. On run 024's base the rounds left a sector A path
+# at -0.086 ns whose nor4_2 drove 0.088 pF through the corridor below the
+# notch at 1.23 ns of slew, 1.07 ns of the path: the moved nets' coupling
+# slowed that weak driver most, and repair_timing resized one cell a
+# round and could not buffer the net (RSZ-0075). Registers and macros
+# keep their outputs.
+set weak_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $setup_floor] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.8} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]] > 0
+                || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$db_net isDoNotTouch] || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        if {![dict exists $weak_drivers $name]} {
+            dict set weak_drivers $name [format "%.3f ns of slew on a path at %.3f ns" \
+                [get_property $pin slew_max] [$path_end slack]]
+        }
+    }
+}
+set weak_buffers 0
+dict for {name found_at} $weak_drivers {
+    incr weak_buffers
+    set buffer [buffer_at_pin $name eco_weak_buffer_${out_stage}_$weak_buffers \
+        eco_weak_net_${out_stage}_$weak_buffers]
+    utl::info FLW 221 "$name drives its net at $found_at: its loads go to [get_full_name $buffer]"
+}
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_NS) -skip_buffer_removal
 thaw $block
 # The nets that the round routes again get their diodes before routing,

@@ -20,12 +20,13 @@ section 6 of Small-wheel coincidence unit: specification.
 The outline is an L with a bounding box of 2173.44 x 1810.62 um. The notch of
 1049.76 x 903.42 um at the north-east corner is left for the small-wheel link
 receiver, and its concave corner is at (1123.68, 907.20). Coordinates are in
-um from the south-west corner of the die. The figures below are those of
-run 019, the clean run of release 1.0 (commit ``0f9f019``,
-runs/019-clean-run.rst), except where a later run is named. Releases
-1.0.1 (run 021, the databases of run 020) and 1.1 (run 022) have the same
-floorplan, pins and pin order; their routed figures are in the README and
-in those records, and differ from run 019's by some picoseconds and cells.
+um from the south-west corner of the die. The routed figures below
+(clock arrival, IR drop, power, the ECO's cell count and the timing of
+``slc_frame``) are those of run 024, the clean run of release 1.2 (commit
+``62009be``, runs/024-release-12.rst); the rest are those of run 019, the
+clean run of release 1.0 (commit ``0f9f019``, runs/019-clean-run.rst),
+where a table names its run. Releases 1.0 to 1.2 have the same
+floorplan, pins and pin order.
 
 2 Revisions
 ===========
@@ -72,12 +73,12 @@ given below.
      - pT code in the top bits (section 11.1)
    * - Standard cells added, resized or moved
      - None
-     - Against the base, run 020: 553 by sign-off's frozen check (limit 2,000): 32 added, 0 removed, 26 resized, 495 moved; 1,336 nets rerouted. The frozen check leaves out the antenna diodes: with the 247 added and 13 moved, 805 of 2,000 (scripts/eco_changes.py, runs/eco/cell_changes.txt)
+     - Against the base, run 024: 545 by sign-off's frozen check (limit 2,000): 30 added, 0 removed, 9 resized, 506 moved; 1,298 nets rerouted. The frozen check leaves out the antenna diodes: with the 222 added and 11 moved, 776 of 2,000; the own count of cells with a function is 543 (504 moved) (scripts/eco_changes.py, runs/eco/cell_changes.txt)
      - None against ``slc_eco`` (limit 0, section 11.3)
    * - Sign-off
-     - Runs 019 to 022, SIGNOFF PASS
-     - Runs 019 to 022, SIGNOFF PASS
-     - Run 022 (SIGNOFF PASS)
+     - Runs 019 to 022 and 024, SIGNOFF PASS
+     - Runs 019 to 022 and 024, SIGNOFF PASS
+     - Runs 022 and 024, SIGNOFF PASS
 
 Everything else is to be identical in ``slc`` and ``slc_eco``: the function (the
 ECO must be proved equivalent to the frozen RTL), the eight macros and their
@@ -87,7 +88,7 @@ on the west and south edges, the supply pins and every other budget. Only the
 no flop is added. Sign-off's frozen check of ``slc_eco`` compares its final
 database with the base's and finds ports, logic (sizes and buffers aside),
 clock-tree cells, pins other than ``sw_*``, pin order and outline
-unchanged (run 019).
+unchanged (runs 019 to 024).
 
 3 Pins
 ======
@@ -135,7 +136,7 @@ is sign-off's mean over the registers of the clock, which the port budgets
 count from (section 5). The typical corner's earliest and latest sinks are not
 measured. The figures of ``slc`` are given below.
 
-.. list-table:: Clock arrival at the sinks, run 019 (ns)
+.. list-table:: Clock arrival at the sinks, run 024 (ns)
    :header-rows: 1
    :widths: 14 12 24 24 26
 
@@ -146,29 +147,29 @@ measured. The figures of ``slc`` are given below.
      - ECO minus base
    * - core_clk
      - slow
-     - 1.912 / 2.409
-     - 1.930 / 2.426
-     - +0.018 / +0.017
+     - 2.054 / 2.486
+     - 2.060 / 2.505
+     - +0.006 / +0.019
    * - core_clk
      - fast
-     - 0.839 / 1.066
-     - 0.850 / 1.071
-     - +0.011 / +0.005
+     - 0.873 / 1.113
+     - 0.875 / 1.122
+     - +0.002 / +0.009
    * - hclk
      - slow
-     - 0.577 / 0.592
-     - 0.577 / 0.592
+     - 0.532 / 0.599
+     - 0.532 / 0.599
      - +0.000 / +0.000
    * - hclk
      - fast
-     - 0.237 / 0.248
-     - 0.237 / 0.248
+     - 0.218 / 0.248
+     - 0.218 / 0.248
      - +0.000 / +0.000
 
 The typical corner is not measured by the own check. Sign-off's mean
 arrival over the registers of ``core_clk``, which the port budgets count
-from, is 2.118 ns in the base and 2.126 ns in the ECO at
-the slow corner. The ECO leaves the clock-tree cells as they are; its
+from, is 2.196 ns in the base and 2.205 ns in the ECO at
+the slow corner (run 024). The ECO leaves the clock-tree cells as they are; its
 arrivals differ only through the wires beside the clock nets.
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew in each domain.
@@ -233,10 +234,10 @@ budgets of the functional mode are given below.
 
 ``slc_frame`` has the budgets of ``slc_eco``.
 
-As an example, an input of the base's big-wheel frame is due about 5.4 ns
-(2.118 + 3.3 ns) after the edge at the block's ``core_clk`` pin at
-the slow corner (run 019). Sign-off's port skew figure reads 0.207 ns in
-the base and 0.210 ns in the ECO (run 019). ``core_rst_n`` is asynchronous and is bounded at 8.0 ns to its flops
+As an example, an input of the base's big-wheel frame is due about 5.5 ns
+(2.196 + 3.3 ns) after the edge at the block's ``core_clk`` pin at
+the slow corner (run 024). Sign-off's port skew figure reads 0.290 ns in
+the base and 0.300 ns in the ECO (run 024). ``core_rst_n`` is asynchronous and is bounded at 8.0 ns to its flops
 with no hold check. ``test_mode`` and ``scan_en`` are static in each mode. In
 scan shift every timed port has 10 ns at a period of 40 ns.
 
@@ -274,7 +275,7 @@ the power of the workload run and an ideal supply at the TopMetal1 pins. The
 worst drop of each rail of ``slc`` is given below. The top's drop from its
 supply to these pins adds to these figures.
 
-.. list-table:: Static IR drop, run 019
+.. list-table:: Static IR drop, run 024
    :header-rows: 1
 
    * - Rail
@@ -283,18 +284,18 @@ supply to these pins adds to these figures.
      - Worst point (slc)
      - Limit
    * - VDD
-     - 19.4 mV (1.62%)
-     - 19.6 mV (1.63%)
-     - (70.5, 1157.2)
+     - 13.7 mV (1.15%)
+     - 13.9 mV (1.16%)
+     - (48.9, 1157.2)
      - 3%
    * - VSS
-     - 16.4 mV (1.37%)
-     - 16.4 mV (1.37%)
-     - (59.9, 653.6)
+     - 14.4 mV (1.20%)
+     - 14.4 mV (1.20%)
+     - (86.8, 653.6)
      - 3%
 
-The workload draws 63.2 mW in the base and 64.6 mW in the
-ECO (run 019). The top's own drop from its supply to the TopMetal1 pins
+The workload draws 52.0 mW in the base and 53.2 mW in the ECO and in
+``slc_frame`` (run 024; release 1.1: 63.2 and 64.6 mW). The top's own drop from its supply to the TopMetal1 pins
 adds to these figures, within the chip's budget.
 
 8 Scan
@@ -391,7 +392,7 @@ name. The corners are slow (1.08 V, 125 C), typical (1.2 V,
 candidate with its pT code in the top bits, so that it can compare slots
 without unpacking them. It is a metal-only ECO on the final database of
 ``slc_eco`` from the same ``make signoff`` run, and the three revisions are
-built, signed off and released together (run 022). How the change is made
+built, signed off and released together (runs 022 and 024). How the change is made
 and checked is given in section 8 of Small-wheel coincidence unit:
 specification.
 
@@ -434,15 +435,20 @@ run: Metal1 to Metal5 and Via1 to Via4 change, and TopVia1, TopMetal1 and every 
 
 Sign-off's frozen check also holds the ports, the clock tree, the pins, the
 pin order and the outline against ``slc_eco``. The clock-tree difference of
-``slc_frame`` against ``slc_eco`` shows none (run 022: every insertion
-delay and skew the same to the picosecond).
+``slc_frame`` against ``slc_eco`` showed none in run 022 (every insertion
+delay and skew the same to the picosecond). In run 024 the latest
+``core_clk`` sink arrives 4 ps earlier at the slow and the fast corner
+(2.501 against 2.505 ns, 1.118 against 1.122 ns) and the skew is 5 and
+4 ps lower; the clock-tree cells and the wires of that sink's clock net
+are the same, so the change is taken to come through the coupling of
+the signal wires around it that the router reworked (not traced).
 
 11.3 Timing
 -----------
 
 The figures of ``slc_frame`` at its sign-off are given below.
 
-.. list-table:: Sign-off of slc_frame, run 022
+.. list-table:: Sign-off of slc_frame, run 024
    :header-rows: 1
    :widths: 40 30 30
 
@@ -451,13 +457,13 @@ The figures of ``slc_frame`` at its sign-off are given below.
      - slc_frame
    * - Setup, func, slow
      - 0 ns or more
-     - +0.029 ns
+     - +0.048 ns
    * - Hold, func, fast
      - 0 ns or more
-     - +0.054 ns
+     - +0.068 ns
    * - ``cand_*`` setup slow, hold fast
      - 4.2 ns output budget
-     - +2.395 ns, +0.383 ns
+     - +2.605 ns, +0.157 ns
    * - DRC, LVS, antennas
      - No DRC, LVS clean, no antenna
      - 0 DRC, LVS clean, no antenna violation
@@ -466,7 +472,7 @@ The figures of ``slc_frame`` at its sign-off are given below.
      - 0
    * - Nets rerouted
      - No limit
-     - 107 (76 reconnected)
+     - 110 (76 reconnected)
 
 11.4 Hand-off views
 -------------------

@@ -220,12 +220,13 @@ its reset pin and repair adds buffers (section 6).
 
 Coordinates are in um from the south-west corner of the die. The outline,
 macros, channels and pins below are those of the current floorplan, with
-the notch narrowed to the small-wheel pin row (run 016). The routed
-figures (cell counts, clock trees) are those of run 019,
-the clean run of release 1.0 (commit ``0f9f019``,
-runs/019-clean-run.rst). Release 1.0.1 (run 020, runs/020-repeatable.rst)
-keeps the floorplan and pins; its routed figures are in the README and
-that record.
+the notch narrowed to the small-wheel pin row (run 016). Each routed
+figure names its run: the IR drop and the clock trees' insertion delay
+and skew are those of run 024, the clean run of release 1.2 (commit
+``62009be``, runs/024-release-12.rst), and the cell counts those of run
+019, the clean run of release 1.0 (commit ``0f9f019``,
+runs/019-clean-run.rst). Releases 1.0.1 to 1.2 keep the floorplan and
+pins; their routed figures are in the README and their records.
 
 6.1 Outline
 -----------
@@ -400,12 +401,12 @@ Metal5 tracks to the signals. The TopMetal1 straps are the block's supply
 pins, and TopMetal2 is left to the top level.
 
 Sign-off solves the static drop at the typical corner (1.2 V) with the power
-of the workload run (63.2 mW for the base and 64.6 mW for
-the ECO in run 022) and an ideal supply at the TopMetal1 pins. The worst
+of the workload run (52.0 mW for the base and 53.2 mW for
+the ECO in run 024; 63.2 and 64.6 mW in release 1.1) and an ideal supply at the TopMetal1 pins. The worst
 drop of each rail is given below against the limit of 3%. The drop of
 ``slc_frame`` is that of the ECO.
 
-.. list-table:: Static IR drop, run 022
+.. list-table:: Static IR drop, run 024
    :header-rows: 1
 
    * - Rail
@@ -414,14 +415,14 @@ drop of each rail is given below against the limit of 3%. The drop of
      - Worst point (base)
      - Limit
    * - VDD
-     - 19.4 mV (1.62%)
-     - 19.6 mV (1.63%)
-     - (70.5, 1157.2)
+     - 13.7 mV (1.15%)
+     - 13.9 mV (1.16%)
+     - (48.9, 1157.2)
      - 36 mV (3%)
    * - VSS
-     - 16.5 mV (1.38%)
-     - 16.5 mV (1.38%)
-     - (59.9, 653.6)
+     - 14.4 mV (1.20%)
+     - 14.4 mV (1.20%)
+     - (86.8, 653.6)
      - 36 mV (3%)
 
 Both worst points lie at the west edge, at the mouths of channels A (VDD)
@@ -536,10 +537,12 @@ Insertion delay and skew are measured by ``make check-clock`` over every
 sink, SRAM clock pins included, on the extracted final database. It reads
 sign-off's cell libraries and wire capacitance scaling (1.12 at the slow and
 0.88 at the fast corner), without derates. The typical corner is not
-measured. The results of both revisions of run 019 are given below
-against the limits of 2.7 ns insertion delay and 0.6 ns skew.
+measured. The results of both revisions of run 024 (release 1.2) are
+given below against the limits of 2.7 ns insertion delay and 0.6 ns
+skew; release 1.0 (run 019) read 1.912 to 2.409 ns and 0.497 ns for
+``core_clk`` in the base at the slow corner.
 
-.. list-table:: Insertion delay and skew, run 019 (ns)
+.. list-table:: Insertion delay and skew, run 024 (ns)
    :header-rows: 1
 
    * - Domain
@@ -551,31 +554,33 @@ against the limits of 2.7 ns insertion delay and 0.6 ns skew.
    * - core_clk
      - slow
      - 2,714
-     - 1.912 / 2.409
-     - 1.930 / 2.426
-     - 0.497 / 0.496
+     - 2.054 / 2.486
+     - 2.060 / 2.505
+     - 0.432 / 0.446
    * - core_clk
      - fast
      - 2,714
-     - 0.839 / 1.066
-     - 0.850 / 1.071
-     - 0.227 / 0.222
+     - 0.873 / 1.113
+     - 0.875 / 1.122
+     - 0.240 / 0.247
    * - hclk
      - slow
      - 137
-     - 0.577 / 0.592
-     - 0.577 / 0.592
-     - 0.015 / 0.015
+     - 0.532 / 0.599
+     - 0.532 / 0.599
+     - 0.066 / 0.066
    * - hclk
      - fast
      - 137
-     - 0.237 / 0.248
-     - 0.237 / 0.248
-     - 0.011 / 0.011
+     - 0.218 / 0.248
+     - 0.218 / 0.248
+     - 0.030 / 0.030
 
 Figures are in ns. In the base the SRAM clock pins arrive within
-2.081-2.184 ns at the slow corner and within
-0.907-0.993 ns at the fast one. The ECO's clock arrivals
+2.178-2.341 ns at the slow corner and within
+0.944-1.009 ns at the fast one. ``hclk``'s skew rose from 0.015 to
+0.066 ns because its leaf buffers are now sized by load and ``hclk`` is
+not trimmed. The ECO's clock arrivals
 differ from the base's only through the wires beside the clock nets
 (runs/eco/clock_tree_difference.txt). Step 5 checks distance and not the
 macros in between, so a sink it moves can hang on a buffer on the far side
@@ -690,3 +695,6 @@ released testbench must fail against the patched RTL.
 The own checks of ``slc_frame`` are the scan shift through every chain,
 the four-state run on the patched RTL and its netlist, and the clock-tree
 figures against ``slc_eco``, which must be the same to the picosecond.
+Run 024 missed that: its latest ``core_clk`` sink arrives 4 ps earlier
+than in ``slc_eco`` at both corners, with the clock-tree cells and that
+sink's clock wires unchanged (README, open items).

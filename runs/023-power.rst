@@ -336,7 +336,10 @@ square and 165 more where the cleared cells went. A third trial rerouted
 all 272 base nets at the corridor's mouth, clock nets included: 6,712,
 1,943, 1,764, 910 and 842, again as before. The trials were stopped at
 those passes. Neither the base's wires nor its cells at the corner
-explain the stall alone, so its cause is still open.
+explain the stall alone, so its cause was still open at the end of this
+run; run 024's record (runs/024-release-12.rst, section 1) gives it: the
+global router guided moved nets through the gcell that the notch covers
+all but 0.48 um of.
 
 6. Not done or not checked
 ==========================

@@ -201,3 +201,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0 (kit's deck); slc_eco stopped at 710 router violations
      - 45.6% at floorplan
+   * - 024-release-12
+     - Release 1.2: the ECO's stall found (global guides through the gcell that the notch covers all but 0.48 um of) and mended; routed rounds aim at release 1.1's margins; ECO rounds buffer weak drivers on slowed paths; one make signoff from an empty folder reading the files of 62009be: all three SIGNOFF PASS at 52.00, 53.23 and 53.23 mW (goal 57.0), release runs pass (31, 32, 32); slc_frame's own clock-tree identity missed by 4 ps
+     - slc +0.125, slc_eco +0.049, slc_frame +0.048 (sign-off, slow)
+     - 0 in all three at every corner and mode
+     - slc +0.058, slc_eco +0.065, slc_frame +0.068 (sign-off, fast)
+     - 0 at global route
+     - 0, 0 and 0 (kit's deck)
+     - 45.6% at floorplan

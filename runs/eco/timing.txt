@@ -1,14 +1,14 @@
 Stage 6_final, corners slow typ fast
-worst slack max 0.029
-worst slack min 0.054
+worst slack max 0.049
+worst slack min 0.063
 tns max 0.000
 Corner slow
 Group                                   Slack
 ---------------------------------------------
-asynchronous                            3.553
-path delay                              3.138
-core_clk                                0.029
-hclk                                   10.089
+asynchronous                            4.101
+path delay                              3.731
+core_clk                                0.049
+hclk                                   10.033
 
 Group                                   Slack
 ---------------------------------------------

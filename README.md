@@ -9,142 +9,131 @@ overlap, and sends the four highest candidates to the central-trigger
 serializer 8 cycles after the big-wheel strobe. A 32-bit AHB-Lite slave on the
 50 MHz fabric clock loads the tables and holds the configuration and counters.
 
-![Routed layout of the base, run 020](runs/route/layout.png)
+![Routed layout of the base, run 024](runs/route/layout.png)
 
-**Release 1.2 is not complete.** Its design, commit `f9ca314`, cuts
-the workload power at its causes (runs/023-power.rst): a window map or pT
-table copy is read only for a present candidate, the configuration
-registers and counters have their own clock gates, and the clock tree's
-leaves and trim buffers are sized by load, with early twigs delayed whole.
-In one clean `make signoff THREADS=8 SIGNOFF_ARGS=--record` of that
-commit (run 023), the base `slc` ends SIGNOFF PASS at 51.94 mW against
-63.25 mW in release 1.1 and the goal of 57.0 mW, and its own checks pass.
-The pin-move ECO's first stage did not route on the new base (710
-violations left at the corridor below the notch after ten passes, two
-fewer than four passes before), so `slc_eco` and `slc_frame` were not
-built and are open. The
-sections below give release 1.1, which stays the signed-off release
-(tag `v1.1`), and the run 023 figures of `slc` in their own table.
+**Release 1.2** (tag `v1.2`, on the commit that adds these records) is
+the design of commit `62009be`, built in one call of `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` on an empty build folder (run 024,
+runs/024-release-12.rst); later commits change only the records and
+documents. It gives back workload
+power at its causes (runs/023-power.rst): the three revisions draw
+51.996, 53.229 and 53.232 mW at the workload against 63.25, 64.58
+and 64.59 mW in release 1.1 (goal at most 57.0 mW each). All three end
+SIGNOFF PASS at every corner and mode with the lock compared, and
+`signoff run --release` passes for each (31, 32 and 32 checks
+passed). Their own checks pass but one: `slc_frame`'s clock-tree figures
+are to equal `slc_eco`'s to the picosecond, and its latest `core_clk`
+sink arrives 4 ps earlier (open items), so the make call ended with an
+error. Their worst setup and hold slacks are at or above release 1.1's: `slc` +0.125 / +0.058 ns (1.1: +0.112 / +0.052), `slc_eco`
++0.049 / +0.065 ns and `slc_frame` +0.048 / +0.068 ns (1.1:
++0.029 / +0.054). The make call started on commit `51dfa54`; before any
+ECO stage ran, its checkout was fast-forwarded to `62009be`, which
+changes only `eco/repair.tcl` (read only by the ECO's repair rounds), so
+every stage of the run read the files of `62009be` (run record, section
+4).
 
-**Release 1.1** is the design of commit `b4d7ac5` (merged into this
-branch as `c64ccdd`), built in one call of
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` on an empty build folder
-(run 022, runs/022-slot-order.rst). It adds a third revision, `slc_frame`,
+What changed from release 1.1:
+
+- RTL, after the freeze, with the power breakdown of release 1.1 as its
+  reason (section "RTL freeze" below): a window map or pT table copy is
+  read, and its capture register loaded, only for a present candidate of
+  an unmasked sector, and the configuration registers and counters have
+  their own clock gates. The function at every port is that of release
+  1.1, and the locked bench passes unchanged.
+- Clock trees: leaf buffers sized by their load, early twigs delayed
+  whole where they leave the tree, and small trim buffers made
+  `sg13g2_buf_2` (section 6.5 of the specification): 1,969 clock-tree
+  cells in the base against 1,984, drawing 10.60 mW against 13.29.
+- Placement, trees and routing are rebuilt. The base's routed repair
+  rounds now aim at release 1.1's margins (setup repaired from +0.115 ns
+  with a 0.12 ns margin, hold to 0.06 ns), and the ECO's rounds count
+  setup as repaired from +0.035 ns.
+- The pin-move ECO unroutes the small-wheel trees before its incremental
+  global routing starts and gives global routing no Metal2 or Metal4
+  capacity in the gcell column at the notch's east-facing edge, where its
+  first stage stalled on the new base (run 024's record, section 1); its
+  rounds buffer a gate that drives a slowed path's net at over 0.8 ns of
+  slew.
+- Unchanged: the function at the ports, the pins, the pin order, the
+  outline, the floorplan and macro places, and the LEF abstract's
+  outline and pins. `slc_frame` is again metal-only against the
+  `slc_eco` of the same run.
+
+**Release 1.1** (tag `v1.1`) is the design of commit `b4d7ac5` (merged
+into this branch as `c64ccdd`), built in one clean `make signoff` (run
+022, runs/022-slot-order.rst). It added the third revision, `slc_frame`,
 whose output slots carry the pT code in their top bits for the
-central-trigger serializer (slot layouts in the interface's section 3).
-`slc_frame` is a metal-only ECO on the final database of `slc_eco` from
-the same run: the D pins of the 76 `cand_frame` registers are connected
-to their new slot bits and the changed nets routed again, with no cell
-added, removed, resized or moved. The three revisions end SIGNOFF PASS at
-every corner and mode with the lock compared, their own checks pass, and
-`signoff run --release` passes for each (31, 32 and 32 checks passed).
-`slc` and `slc_eco` are those of
-release 1.0.1 byte for byte (run 022 built every database of run 021
-again). `slc_frame` reads +0.029 ns of setup and +0.054 ns of hold at its
-worst corners, as `slc_eco`, with 107 nets rerouted (76 reconnected) and
-Metal1 to Metal5 and Via1 to Via4 changed; TopMetal1 and every base layer
-are the same. Its pins, pin order, outline and LEF abstract are those of
-`slc_eco`; only the slot layout differs at its ports.
-
-**Release 1.0.1** (tag `v1.0.1`) is the design of commit `a8dd2f7`,
-built in one call of `make signoff THREADS=8 SIGNOFF_ARGS=--record` on an empty build
-folder (run 021, runs/021-clean-release.rst): both revisions end SIGNOFF
-PASS at every corner and mode, with the lock compared, the own checks
-pass on both, and `signoff run --release` passes for each revision (slc:
-31 checks passed; slc_eco: 32, lock and record compared). Every database
-of run 021, from synthesis to `slc_eco`'s final database, is the same
-byte for byte as run 020's, so its figures are run 020's. The base `slc`
-reads +0.112 ns of setup and +0.052 ns of hold at its worst corners, the
-pin-move ECO `slc_eco` +0.029 ns and +0.054 ns, with 553 cells added,
-removed, resized or moved against the base by sign-off's count (805 with
-the antenna diodes).
-
-What differs from release 1.0: the function, the RTL, the pins, the pin
-order, the outline and the floorplan are the same (the floorplan stage
-writes the same database as for 1.0, and the pin-order check compares
-the committed files); placement, trees, routing and the ECO are rebuilt.
-Scan stitching no longer orders by memory address, so two builds of one
-commit are the same byte for byte (run 020: two builds side by side, one
-under another path with 3,000 more bytes of environment; run 021: a
-third build, identical to both); the ECO's move stage takes the base's
-antenna diodes on the pins' nets along with the input cells, which
-removed the Metal5 short that held a repair round for 43 passes; its
-rounds count a small-wheel driver within a tenth of its limit as over
-and open base paths below +0.010 ns; and every stage runs under a stall
-limit and a wall-time budget.
+central-trigger serializer (slot layouts in the interface's section 3),
+as a metal-only ECO on the final database of `slc_eco`. Its figures are
+given against release 1.2 below; it stays buildable from its commit.
+**Release 1.0.1** (tag `v1.0.1`, commit `a8dd2f7`, run 021) made two
+builds of one commit the same byte for byte and moved the base's antenna
+diodes with the ECO's input cells (runs/021-clean-release.rst).
 
 ## Targets and results
 
 Figures are sign-off's (three corners, its own extraction) unless the
-source says otherwise, all from run 022 (commit `b4d7ac5`); those of
-`slc` and `slc_eco` equal run 021's, whose databases run 022 built again
-byte for byte. The own checks ran on the same databases in the same run.
-Sign-off excerpts: runs/route/signoff_excerpt.txt,
-runs/eco/signoff_excerpt.txt and runs/frame/signoff_excerpt.txt.
+source says otherwise, all from run 024 (release 1.2, commit `62009be`).
+The own checks ran on the same databases in the same run. Sign-off
+excerpts: runs/route/signoff_excerpt.txt, runs/eco/signoff_excerpt.txt
+and runs/frame/signoff_excerpt.txt.
 
 | Target | Requirement | slc (base) | slc_eco (pin move) | slc_frame (slot order) | Source |
 |---|---|---|---|---|---|
-| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.112 ns slow, +2.472 typical, +3.308 fast | +0.029 ns slow, +1.582 typical, +2.308 fast | +0.029 ns slow, +1.582 typical, +2.308 fast | sign-off |
-| Setup, shift | 40 ns | +3.180 ns slow, +5.135 typical, +6.257 fast | +3.138 ns slow, +5.112 typical, +6.243 fast | +3.126 ns slow, +5.105 typical, +6.240 fast | sign-off |
-| Hold, func | every corner | +0.052 ns fast, +0.118 typical, +0.208 slow | +0.054 ns fast, +0.128 typical, +0.214 slow | +0.054 ns fast, +0.128 typical, +0.214 slow | sign-off |
-| Hold, shift | every corner | +0.052 ns fast, +0.118 typical, +0.208 slow | +0.054 ns fast, +0.128 typical, +0.215 slow | +0.054 ns fast, +0.128 typical, +0.214 slow | sign-off |
+| Setup, func | 8.3167 ns core clock, 250 ps uncertainty, 5% OCV | +0.125 ns slow, +2.340 typical, +3.214 fast | +0.049 ns slow, +1.578 typical, +2.300 fast | +0.048 ns slow, +1.578 typical, +2.300 fast | sign-off |
+| Setup, shift | 40 ns | +3.722 ns slow, +5.507 typical, +6.506 fast | +3.731 ns slow, +5.512 typical, +6.506 fast | +3.709 ns slow, +5.500 typical, +6.499 fast | sign-off |
+| Hold, func and shift | every corner | +0.058 ns fast, +0.123 typical, +0.189 slow | +0.065 ns fast, +0.127 typical, +0.195 slow | +0.068 ns fast, +0.127 typical, +0.195 slow | sign-off |
+| Worst slack against release 1.1 | at or above 1.1's at the worst corner | setup +0.125 (1.1: +0.112), hold +0.058 (+0.052) | setup +0.049 (+0.029), hold +0.065 (+0.054) | setup +0.048 (+0.029), hold +0.068 (+0.054) | sign-off |
 | TNS | 0 | 0 at every corner and mode | 0 at every corner and mode | 0 at every corner and mode | sign-off |
-| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | sw_* +1.360 ns setup slow, +0.053 hold fast; cand_* +3.572 setup slow, +0.391 hold fast | sw_* +0.314 ns setup slow, +0.066 hold fast; cand_* +2.386 setup slow, +0.386 hold fast | sw_* +0.314 ns setup slow, +0.065 hold fast; cand_* +2.395 setup slow, +0.383 hold fast; cand_frame D pins +1.316 setup slow (slc_eco +1.447), +0.211 hold fast (+0.201) | scripts/port_slack.tcl on sign-off's parasitics |
-| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 1.904 to 2.408 ns slow, 0.838 to 1.065 fast | 1.915 to 2.424 ns slow (+0.016 on the latest), 0.842 to 1.071 fast (+0.006) | as slc_eco, to the picosecond (own check, --identical) | own check, extracted |
-| Skew, core_clk | at most 0.6 ns | 0.504 ns slow, 0.227 fast | 0.509 ns slow, 0.229 fast | as slc_eco | own check, extracted |
-| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.592 ns, 0.016 ns slow; 0.248 ns, 0.012 ns fast | 0.592 ns, 0.013 ns slow; 0.248 ns, 0.010 ns fast | as slc_eco | own check, extracted |
+| Power | at most 57.0 mW at the workload | 51.996 mW (1.1: 63.248) | 53.229 mW (64.578) | 53.232 mW (64.585) | sign-off |
+| Port budgets | sw_* 3.3 ns (ECO 4.4 ns), cand_* 3.0 ns (ECO 4.2 ns) | sw_* +0.949 ns setup slow, +0.058 hold fast; cand_* +3.800 setup slow, +0.161 hold fast | sw_* +0.314 ns setup slow, +0.069 hold fast; cand_* +2.611 setup slow, +0.157 hold fast | sw_* +0.314 ns setup slow, +0.069 hold fast; cand_* +2.605 setup slow, +0.157 hold fast; cand_frame D pins +1.615 setup slow (slc_eco +1.655), +0.196 hold fast (+0.197) | scripts/port_slack.tcl on sign-off's parasitics |
+| Insertion delay, core_clk | at most 2.7 ns, every sink, SRAMs included | 2.054 to 2.486 ns slow, 0.873 to 1.113 fast | 2.060 to 2.505 ns slow (+0.019 on the latest), 0.875 to 1.122 fast (+0.009) | 2.060 to 2.501 ns slow, 0.875 to 1.118 fast: the latest sink 4 ps earlier than in slc_eco, skew 0.441 and 0.243 ns; the own check's identity test fails (open items) | own check, extracted |
+| Skew, core_clk | at most 0.6 ns | 0.432 ns slow, 0.240 fast | 0.446 ns slow, 0.247 fast | as slc_eco | own check, extracted |
+| Insertion delay and skew, hclk | 2.7 ns, 0.6 ns | 0.599 ns, 0.066 ns slow; 0.248 ns, 0.030 ns fast | 0.599 ns, 0.066 ns slow; 0.248 ns, 0.030 ns fast (as slc) | as slc_eco | own check, extracted |
 | Slew, capacitance, fanout | Liberty limits | electrical check passes | electrical check passes | electrical check passes | sign-off |
-| Routing, DRC, LVS, antennas | no overflow, no DRC, LVS clean, no antenna | 0 DRC, LVS clean, antenna check passes | 0 DRC, LVS clean, antenna check passes | 0 DRC, LVS clean, antenna check passes; no jumper needed | sign-off |
-| Static IR drop | 3% per rail, fed at the TopMetal1 pins | VDD 19.4 mV (1.62%), VSS 16.5 mV (1.38%) | VDD 19.6 mV (1.63%), VSS 16.5 mV (1.38%) | VDD 19.6 mV (1.63%), VSS 16.5 mV (1.38%) | sign-off |
-| Power | workload stream | 63.2 mW | 64.6 mW | 64.6 mW | sign-off |
+| Routing, DRC, LVS, antennas | no overflow, no DRC, LVS clean, no antenna | 0 DRC, LVS clean, antenna check passes | 0 DRC, LVS clean, antenna check passes | 0 DRC, LVS clean, antenna check passes | sign-off |
+| Static IR drop | 3% per rail, fed at the TopMetal1 pins | VDD 13.7 mV (1.15%), VSS 14.4 mV (1.20%) | VDD 13.9 mV (1.16%), VSS 14.4 mV (1.20%) | VDD 13.9 mV (1.16%), VSS 14.4 mV (1.20%) | sign-off |
 | Die area | at most 3,940,000 um2 | 3,935,274 um2 | same outline | same outline | sign-off |
-| ECO disturbance | at most 2,000 cells added, removed, resized or moved; no flop added | not applicable | 553 by sign-off (32 added, 0 removed, 26 resized, 495 moved), 805 with the 247 added and 13 moved antenna diodes (scripts/eco_changes.py); 1,336 nets rerouted; frozen check: ports, logic, clock tree, pins, pin order and outline unchanged | 0 cells added, removed, resized or moved against slc_eco (limit 0); 107 nets rerouted, 76 of them reconnected; ports, clock tree, base layers (fill included), pins, pin order, outline and TopMetal1 unchanged; Metal1 to Metal5 and Via1 to Via4 change | sign-off, own count |
+| ECO disturbance | at most 2,000 cells added, removed, resized or moved; no flop added | not applicable | 545 by sign-off (30 added, 0 removed, 9 resized, 506 moved), 776 with the 222 added and 11 moved antenna diodes (own count: 543 cells with a function, 30 added, 9 resized, 504 moved; scripts/eco_changes.py); 1,298 nets rerouted; frozen check: ports, logic, clock tree, pins, pin order and outline unchanged | 0 cells added, removed, resized or moved against slc_eco (limit 0); 110 nets rerouted; ports, clock tree, base layers (fill included), pins, pin order, outline and TopMetal1 unchanged | sign-off, own count |
 | Scan | 8 chains shift through the final netlist | pass, 386 to 387 flops (core), 137 (hclk) | pass, same chains | pass, same chains | own check |
 | Four-state | no unknown control output after reset | pass, RTL and netlist | same RTL | pass, patched RTL and its netlist | own check |
 | Latency | constant, at most 9 cycles | 8 cycles in every bench run | 8 cycles (same RTL, equivalence proved) | 8 cycles on the patched bench | bench, sign-off goals |
 | Throughput | one crossing per 3 cycles | 3.000 cycles per crossing | 3.000 | 3.000 | bench, test=workload |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed | passed | passed on the patched copy | sign-off |
-| Size | about 32,000 cells | 35,862 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11); 46,301 placed | same netlist; 46,580 placed | 35,848 cells at synthesis of the patched RTL; 46,580 placed, the cells of slc_eco | sign-off |
+| Size | about 32,000 cells | 35,799 cells at synthesis by sign-off's count (MATCH_SEGMENTS 11); 46,013 placed | same netlist; 46,265 placed | 35,751 cells at synthesis of the patched RTL; 46,265 placed, the cells of slc_eco | sign-off |
 | Utilization | 46% at floorplan | 45.6% at floorplan | same floorplan | same floorplan | run 016 |
 | Sign-off | SIGNOFF PASS at every corner and mode | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed | sign-off |
 
 The flow's own timing view reads the worst setup and hold within 1 ps of
-sign-off on the same database (runs 008, 014 and 018).
+sign-off on the same database (runs 008, 014 and 018; run 024: +0.125 /
++0.059 ns on the base's view against sign-off's +0.125 / +0.058).
 
-### Release 1.2 candidate, run 023
+### Power by revision
 
-The table below gives `slc` of commit `f9ca314` from run 023 against
-release 1.1, all sign-off figures but the clock tree (own check). Power is
-sign-off's instance table grouped by `scripts/power_breakdown.py`; the
-run record gives the tables by unit, and runs/power holds the layout
-picture and the excerpts of run 023.
+Sign-off's instance table of each revision, grouped by
+`scripts/power_breakdown.py` (runs/route/power_breakdown.txt,
+runs/eco/power_breakdown.txt and runs/frame/power_breakdown.txt, with the
+tables by unit), release 1.1 (run 022) against release 1.2 (run 024), in
+mW:
 
-![Routed layout of slc, run 023](runs/power/layout.png)
+| Group | slc 1.1 | slc 1.2 | slc_eco 1.1 | slc_eco 1.2 | slc_frame 1.1 | slc_frame 1.2 |
+|---|---|---|---|---|---|---|
+| SRAM macros | 22.05 | 15.84 | 22.05 | 15.84 | 22.05 | 15.84 |
+| Clock tree (buffers, trims, gates) | 13.29 (1,984 cells) | 10.60 (1,969) | 13.31 (1,984) | 10.62 (1,969) | 13.31 (1,984) | 10.62 (1,969) |
+| Flip-flops | 10.85 | 9.57 | 10.88 | 9.59 | 10.88 | 9.59 |
+| Hold cells | 0.71 (777 cells) | 0.80 (809) | 0.67 (780) | 0.70 (809) | 0.67 (780) | 0.70 (809) |
+| Other logic | 16.35 | 15.18 | 17.67 | 16.47 | 17.68 | 16.48 |
+| Total | 63.25 | 52.00 | 64.58 | 53.23 | 64.58 | 53.23 |
 
-| Figure | slc, release 1.1 (run 022) | slc, run 023 |
-|---|---|---|
-| Power, total | 63.25 mW | 51.94 mW (goal at most 57.0) |
-| SRAM macros | 22.05 mW | 15.84 mW |
-| Clock tree (buffers, trims, gates) | 13.29 mW, 1,984 cells | 10.60 mW, 1,969 cells |
-| Flip-flops | 10.85 mW | 9.57 mW |
-| Hold cells | 0.71 mW, 777 cells | 0.75 mW, 782 cells |
-| Other logic | 16.35 mW | 15.18 mW |
-| Setup, func | +0.112 ns slow, +2.472 typical, +3.308 fast | +0.104 ns slow, +2.293 typical, +3.188 fast |
-| Setup, shift | +3.180 ns slow | +3.757 ns slow |
-| Hold, func and shift | +0.052 ns fast, +0.118 typical, +0.208 slow | +0.050 ns fast, +0.097 typical, +0.147 slow |
-| TNS | 0 | 0 |
-| core_clk insertion, skew | 1.904 to 2.408 ns, 0.504 slow; 0.838 to 1.065, 0.227 fast | 2.054 to 2.489 ns, 0.434 slow; 0.873 to 1.114, 0.241 fast |
-| hclk insertion, skew | 0.592 ns, 0.016 slow; 0.248, 0.012 fast | 0.599 ns, 0.066 slow; 0.248, 0.030 fast |
-| Static IR drop | VDD 19.4 mV (1.62%), VSS 16.5 mV (1.38%) | VDD 13.7 mV (1.15%), VSS 14.4 mV (1.20%) |
-| Port slack | sw_* +1.360 ns setup slow, +0.053 hold fast; cand_* +3.572, +0.391 | sw_* +0.926 ns setup slow, +0.051 hold fast; cand_* +3.803, +0.160 |
-| Scan, four-state | pass | pass |
-| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-
-Setup and hold end 8 ps and 2 ps below release 1.1 on paths of the same
-kinds (a match array's comparator, an input port into its register), at
-the figures where the new placement's repair rounds stopped. Function,
-pins, pin order, outline, floorplan and abstract are those of release
-1.1; placement, trees and routing are rebuilt.
+The macros lost 6.21 mW because a copy is no longer read for an absent
+candidate or a masked sector, the clock tree 2.68 mW by its sized leaves
+and trims (the tree cells stand in `slc_eco` as in `slc`), the flops 1.28
+mW, most of it the configuration registers and counters behind their
+own gates, and the other logic 1.16 mW, most of it in the match arrays, whose inputs
+no longer change for an absent candidate. The ECO adds 1.23 mW to the
+base in release 1.2 (1.33 in 1.1), most of it in the port buffers (+0.98
+mW): the small-wheel input buffers that drive from the new pins to their
+registers.
 
 ## RTL freeze
 
@@ -251,7 +240,8 @@ call ends (`BUDGET_MINUTES`, 300 minutes from its start, FLW-0302), so
 that a run leaves a working session time to land. In run 021 the two
 revisions took 3 h 19 min from an empty folder in one call of make, and
 in run 022 the three took 4 h 02 min, both with the other run on the same
-15 cores for part of the time.
+15 cores for part of the time; in run 024 the three took 3 h 39 min, with
+trials on the same cores for the first two hours.
 
 Two builds of one commit at one thread count gave the same databases,
 byte for byte, in every stage of both revisions in run 020, one of them
@@ -283,45 +273,61 @@ lock check's N/A line.
 
 signoff/pending holds no row: every check that ran passes.
 
-- Release 1.2 is open (runs/023-power.rst): `slc_eco` and `slc_frame`
-  were not built on the new base, because the ECO's first stage left 710
-  router violations at the north end of the corridor below the notch.
-  Their power, timing and frozen checks are not measured. Rerouting the
-  base's wires there as well, clock nets included, and clearing the
-  base's cells from the notch's corner failed to help in three trials of
-  that stage, so the cause is not known yet.
-- `slc` of run 023 reads +0.104 ns of setup and +0.050 ns of hold, 8 ps
-  and 2 ps below release 1.1's +0.112 and +0.052 ns, while release 1.2
-  is to keep release 1.1's margins.
+- The make call of run 024 started on commit `51dfa54` and was
+  fast-forwarded to the release commit `62009be` before any ECO stage
+  ran (run record, section 4). Every stage read the files of `62009be`,
+  and a trial of its ECO on a copy of the same base gave the same
+  databases, but no single make call has yet started on `62009be`
+  itself.
+- The ECO's new message FLW-0221 prints the slowed path's slack in
+  seconds under an "ns" label ("on a path at -0.000 ns"); the driver's
+  slew in the same line is right. The step itself selects by the floor
+  in ns. The message is to be mended with the next change of
+  `eco/repair.tcl`.
+- `slc_frame`'s own clock-tree check fails its identity test against
+  `slc_eco` (make check-clock-frame, run 024): the latest `core_clk`
+  sink, `u_align.bw_frame_q[81]`, arrives 4 ps earlier at the slow and
+  the fast corner (2.501 against 2.505 ns, 1.118 against 1.122 ns) and
+  the skew is 5 and 4 ps lower. The clock-tree cells are the same
+  (sign-off's frozen check) and so are the wires of that sink's clock
+  net (`stack_clock_net_26`, compared in the DEF files), so the change is
+  taken to come through the coupling of the signal wires around it that
+  the slot-order ECO's router reworked; this is not traced. The
+  specification asks for the same figures to the picosecond, so this
+  stays a miss, and `make signoff` ends with an error for it.
 - The power check takes a macro's A_MEN and A_REN as independent; both
   are one signal here, so the macros' figure falls with the square of
   the read duty (28%), while the skipped reads save about 15% of the
   read power.
-
-- Setup margins are small: +0.112 ns in the base and +0.029 ns in the
-  ECO and in `slc_frame` at the slow corner (runs 021 and 022). The repair rounds repair until setup
-  reads +0.010 ns on the flow's view, which reads sign-off's figure to
-  within a picosecond; the ECO's rounds now also open base paths between
-  zero and that floor.
+- Setup margins stay small in the ECO revisions: +0.049 ns in `slc_eco`
+  and +0.048 ns in `slc_frame` at the slow corner (run 024). The
+  base's routed rounds repair until setup reads +0.115 ns on the flow's
+  view, which reads sign-off's figure to within a picosecond, and the
+  ECO's until +0.035 ns; the ECO's rounds also open base paths between
+  zero and that floor, and buffer a gate that still drives such a path's
+  net at over 0.8 ns of slew.
 - The ECO's repair scope is a decision of this design: besides the
   small-wheel trees (the pins' input cells, their repeaters and hold
   cells), its rounds may size and buffer the combinational cells of base
-  paths that miss after its routing or come within +0.010 ns of missing,
-  and the cells that those paths' nets drive. The reason is that the
+  paths that miss after its routing or come within +0.035 ns of missing,
+  and the cells that those paths' nets drive, and it buffers a gate on
+  such a path that drives its net at over 0.8 ns of slew. The reason is that the
   moved nets' wires add coupling to routed base wires beside them (run
   018: a sector A path went from +0.002 to -0.533 ns with its own wires
   unchanged), and such a path can be mended only on its own cells or by
   moving the new wires, which the corridor below the notch has no room
   for. Registers, macros and the clock tree stay closed, and the frozen
   check holds them.
-- Sign-off's frozen figures leave the antenna diodes out (32 cells added
-  against 279 with the diodes); its 495 cells moved are 8 more than the
-  own count of cells with a function, and report.json does not say which
-  diodes they are (run 020, section 5).
+- Sign-off's frozen figures leave the antenna diodes out (30 cells added
+  against 252 with the diodes in run 024); its 506 cells moved are 2
+  more than the own count of cells with a function, and report.json does
+  not say which cells they are (as in run 020, section 5).
 - `slc_frame` is metal-only against the `slc_eco` of the same run only.
   Its ECO stages read `slc_eco`'s final database of that run, and its
-  frozen check compares the two; the four clean builds of runs 020 to 022
-  gave one `slc_eco`, but a build with other tools or another thread
+  frozen check compares the two; the clean builds of runs 020 to 022
+  gave one `slc_eco` on release 1.1's base, and run 024's trial and
+  clean build one on release 1.2's (the same byte for byte through the
+  first repair round), but a build with other tools or another thread
   count has not been compared.
 - The released bench reads only the released slot layout, and the patched
   bench only the new one; `make frame-released-bench` shows the first

@@ -38,7 +38,7 @@ $(FRAME_BUILD)/1_connect.odb: $(FRAME_STAMPS)/1_connect
 	$(call run_frame_stage,1_connect,connect)
 
 $(FRAME_STAMPS)/2_route: $(FRAME_BUILD)/1_connect.odb FORCE
-	@$(STAMP) $@ $< eco/frame/route.tcl $(FRAME_COMMON)
+	@$(STAMP) $@ $< eco/frame/route.tcl eco/wiring.tcl $(FRAME_COMMON)
 
 $(FRAME_BUILD)/2_route.odb: $(FRAME_STAMPS)/2_route
 	$(call run_frame_stage,2_route,route)

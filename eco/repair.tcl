@@ -197,7 +197,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
         set name [get_full_name $pin]
         if {![dict exists $weak_drivers $name]} {
             dict set weak_drivers $name [format "%.3f ns of slew on a path at %.3f ns" \
-                [get_property $pin slew_max] [$path_end slack]]
+                [get_property $pin slew_max] [sta::time_sta_ui [$path_end slack]]]
         }
     }
 }

@@ -209,3 +209,11 @@ clock tree and routing exist.
      - 0 at global route
      - 0, 0 and 0 (kit's deck)
      - 45.6% at floorplan
+   * - 025-clock-identity
+     - Trace of run 024's 4 ps clock step (20 clock nets rerouted by the slot-order change's detailed router, among them a trunk on the latest sink's path) and trial of the fix: the metal-only route holds every clock net's wiring as fixed; slc_frame's identity with slc_eco met on run 024's databases
+     - slc_frame trial +0.049 (flow's extraction, slow)
+     - 0
+     - slc_frame trial +0.063 (flow's extraction, fast)
+     - none
+     - 0 router violations
+     - unchanged

@@ -4,6 +4,7 @@
 source [file dirname [info script]]/../../flow/common.tcl
 source [file dirname [info script]]/../../flow/views.tcl
 source [file dirname [info script]]/../scope.tcl
+source [file dirname [info script]]/../wiring.tcl
 
 set ::clock_tree_built 1
 load_routed_stage 1_connect.odb $flow_sdc
@@ -11,7 +12,9 @@ set block  [ord::get_db_block]
 set before [cell_snapshot $block]
 
 # The fill stays in place: the router works round it as round any cell,
-# and the change must leave every cell where slc_eco has it.
+# and the change must leave every cell where slc_eco has it. The clock
+# wiring is held, so that the trees keep slc_eco's delays.
+set held [hold_clock_wiring $block]
 detail_route_eco frame_route
 
 # Antennas are repaired with jumpers only, since a diode is a cell
@@ -27,6 +30,8 @@ for {set round 1} {$round <= 3} {incr round} {
 if {$violations > 0} {
     utl::error FLW 412 "$violations nets over the antenna ratio after three rounds of jumpers"
 }
+
+release_clock_wiring $block $held
 
 if {[llength [changed_cells $block $before]] > 0 || [llength [$block getInsts]] != [dict size $before]} {
     utl::error FLW 413 "routing added, removed, moved or resized cells"

@@ -140,9 +140,15 @@ $(STAMPS)/2_3_pdn: $(FLOW_BUILD)/2_2_scan.odb FORCE
 $(FLOW_BUILD)/2_3_pdn.odb: $(STAMPS)/2_3_pdn
 	$(call run_stage,2_3_pdn,pdn)
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_3_pdn.odb
+$(STAMPS)/2_4_spares: $(FLOW_BUILD)/2_3_pdn.odb FORCE
+	@$(STAMP) $@ $< flow/spares.tcl $(COMMON)
+
+$(FLOW_BUILD)/2_4_spares.odb: $(STAMPS)/2_4_spares
+	$(call run_stage,2_4_spares,spares)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_4_spares.odb
 	cp $< $@
-	cp $(FLOW_BUILD)/2_3_pdn.sdc $(FLOW_BUILD)/2_floorplan.sdc
+	cp $(FLOW_BUILD)/2_4_spares.sdc $(FLOW_BUILD)/2_floorplan.sdc
 
 # ============================================================================
 # Placement
@@ -155,7 +161,7 @@ scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
 place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/images/3_place_layout.png
 
 $(STAMPS)/3_1_global_place: $(FLOW_BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/2_3_pdn.odb flow/global_place.tcl $(COMMON) \
+	@$(STAMP) $@ $(FLOW_BUILD)/2_4_spares.odb flow/global_place.tcl $(COMMON) \
 	    -- PLACE_DENSITY=$(PLACE_DENSITY)
 
 $(FLOW_BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place
@@ -469,8 +475,8 @@ CHECKS        := build/checks
 CHECK_THREADS := 4
 CHECK_OPENROAD    := openroad -no_init -exit -threads $(CHECK_THREADS)
 
-.PHONY: checks check-four-state check-clock check-scan
-checks: check-four-state check-clock check-scan
+.PHONY: checks check-four-state check-clock check-scan check-spares
+checks: check-four-state check-clock check-scan check-spares
 
 # ----------------------------------------------------------------------------
 # Four-state run of the RTL and the synthesized netlist
@@ -533,6 +539,21 @@ check-clock:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every spare keeps the master, place and orientation that the spare stage
+# gave it. The report counts the spares by region and lists those in use.
+SPARE_DB   ?= $(FLOW_BUILD)/6_final.odb
+SPARE_PLAN := $(FLOW_BUILD)/reports/spare_cells.txt
+
+check-spares:
+	@mkdir -p $(CHECKS)
+	SPARE_DB=$(SPARE_DB) SPARE_PLAN=$(SPARE_PLAN) SPARE_REPORT=$(CHECKS)/spare_cells.txt \
+	    $(CHECK_OPENROAD) scripts/spare_check.tcl > $(CHECKS)/spare_check.log 2>&1 \
+	    || { tail -5 $(CHECKS)/spare_check.log; exit 1; }
+	@sed -n '1,10p' $(CHECKS)/spare_cells.txt
+
+# ----------------------------------------------------------------------------
 # Scan flush through every chain
 # ----------------------------------------------------------------------------
 # The final database when it exists, else the placement, whose chains were
@@ -567,8 +588,8 @@ check-scan:
 # renews first. The scan chains are frozen, so the base's chain list holds.
 ECO_CHECKS := $(CHECKS)/eco
 
-.PHONY: checks-eco check-clock-eco check-scan-eco check-floorplan-eco
-checks-eco: check-clock-eco check-scan-eco check-floorplan-eco
+.PHONY: checks-eco check-clock-eco check-scan-eco check-floorplan-eco check-spares-eco
+checks-eco: check-clock-eco check-scan-eco check-floorplan-eco check-spares-eco
 
 # clock_difference CHECKS,DB,BASE_CHECKS[,--identical]: check-clock on DB
 # under CHECKS, then its figures against those under BASE_CHECKS
@@ -587,6 +608,9 @@ check-scan-eco:
 	$(MAKE) --no-print-directory check-scan CHECKS=$(ECO_CHECKS) SCAN_DB=$(ECO_BUILD)/6_final.odb \
 	    SCAN_CHAINS=$(FLOW_BUILD)/reports/scan_chains.txt
 
+check-spares-eco:
+	$(MAKE) --no-print-directory check-spares CHECKS=$(ECO_CHECKS) SPARE_DB=$(ECO_BUILD)/6_final.odb
+
 # -o keeps the databases that check-floorplan lists from being rebuilt.
 check-floorplan-eco:
 	$(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb -o $(FLOW_BUILD)/2_1_floorplan.odb check-floorplan \
@@ -598,9 +622,9 @@ check-floorplan-eco:
 # The same checks on slc_frame's final database, under $(FRAME_CHECKS), with
 # the four-state run on the patched RTL. No clock net is part of the
 # change, so the clock tree must match slc_eco's figure for figure.
-.PHONY: checks-frame check-clock-frame check-scan-frame check-floorplan-frame mask-changes
-checks-frame: check-clock-frame check-scan-frame check-floorplan-frame check-four-state-frame \
-    frame-released-bench mask-changes
+.PHONY: checks-frame check-clock-frame check-scan-frame check-floorplan-frame check-spares-frame mask-changes
+checks-frame: check-clock-frame check-scan-frame check-floorplan-frame check-spares-frame \
+    check-four-state-frame frame-released-bench mask-changes
 
 check-clock-frame: check-clock-eco
 	$(call clock_difference,$(FRAME_CHECKS),$(FRAME_BUILD)/6_final.odb,$(ECO_CHECKS),--identical)
@@ -612,6 +636,9 @@ check-scan-frame:
 check-floorplan-frame:
 	$(MAKE) --no-print-directory -o $(FRAME_BUILD)/6_final.odb -o $(FLOW_BUILD)/2_1_floorplan.odb check-floorplan \
 	    CHECK_DB=$(FRAME_BUILD)/6_final.odb PIN_PLAN=eco
+
+check-spares-frame:
+	$(MAKE) --no-print-directory check-spares CHECKS=$(FRAME_CHECKS) SPARE_DB=$(FRAME_BUILD)/6_final.odb
 
 mask-changes: $(FRAME_BUILD)/reports/mask_changes.txt
 

@@ -586,6 +586,86 @@ differ from the base's only through the wires beside the clock nets
 macros in between, so a sink it moves can hang on a buffer on the far side
 of the pT macros.
 
+6.6 Spare cells
+---------------
+
+The base carries banks of spare cells, so that a functional change after
+tapeout needs new metal and via masks only. Each bank holds the cells below,
+all ordinary masters of the kit, in two abutting rows: the flops in one row
+and the gates with the tie cell in the row above (34 um by 7.56 um).
+
+==================  ==========================  =====
+Cell                Master                      Count
+==================  ==========================  =====
+Inverter            ``sg13g2_inv_1``            2
+NAND2               ``sg13g2_nand2_1``          1
+NOR2                ``sg13g2_nor2_1``           1
+AND2                ``sg13g2_and2_1``           1
+OR2                 ``sg13g2_or2_1``            1
+XOR2                ``sg13g2_xor2_1``           1
+MUX2                ``sg13g2_mux2_1``           1
+AOI21               ``sg13g2_a21oi_1``          1
+OAI21               ``sg13g2_o21ai_1``          1
+Buffer              ``sg13g2_buf_2``            1
+Scan flop, reset    ``sg13g2_sdfrbpq_1``        2
+Tie high            ``sg13g2_tiehi``            1
+==================  ==========================  =====
+
+The bank's tie cell drives every input of its gates and the D and
+``RESET_B`` pins of its flops, so the reset is held inactive. The flops'
+clock pins are on ``core_clk`` ahead of every clock gate, so the tree
+builder takes them as sinks of the free tree, and their scan pins are
+stitched into the chains with the other flops (``SCE`` on ``scan_en``).
+A spare flop that takes over a register therefore adds no clock sink and
+keeps full scan. Outputs are left open. A spare flop that replaces a
+gated register holds its value through a spare MUX2 selected by that
+register's enable.
+
+The banks total 686 cells, 2.1% of the base's 33,021 logic cells (run
+024), with 98 flops. They are spread by region in proportion to the logic
+that global placement puts there, which the floorplan fixes (run 024's
+placement, counted without buffers and tie cells). The regions are boxes
+between the macro halos, derived from the placed SRAMs and the corridor's
+placement blockage, and are listed below.
+
+=========  ================================  =============================  ===========  ====  =====
+Region     Holds                             Box (um)                       Logic cells  Grid  Banks
+=========  ================================  =============================  ===========  ====  =====
+``a``      Channel A, match array A          (4.80, 1156.65) to             9,840        8x2   16
+                                             (829.28, 1575.50)
+``b``      Channel B, match array B          (4.80, 235.12) to              9,315        8x2   16
+                                             (829.28, 653.97)
+``r``      Rank unit, register file, AHB     (1118.88, 3.78) to             6,832        6x2   12
+                                             (2168.64, 320.74)
+``s``      Aligner's segment registers       (1118.88, 320.74) to           1,806        1x3   3
+                                             (1295.36, 703.42)
+``p``      pT channel, table capture         (1295.36, 592.08) to           962          2x1   2
+                                             (2168.64, 672.08)
+=========  ================================  =============================  ===========  ====  =====
+
+Each region is cut into a grid of equal cells, and one bank is centred on
+each, with its flop row on the row at or below the centre. No bank lies in
+a macro halo, in the corridor, whose tracks the pin-move revision needs, or
+in the small-wheel input strip, the 200 um of the small-wheel corner below
+the notch's edge, where the port registers of the small-wheel pins sit.
+The cells are named ``spare_<region><bank>_<cell>`` (``spare_a03_nand2``
+for example). They are placed before global placement with a fixed status,
+and the gates, tie cells and tie nets are marked do-not-touch, so that no
+repair sizes, buffers or removes them. The flops are left unmarked,
+because the tree builder cannot connect a do-not-touch sink and hold repair
+must be able to buffer their scan inputs. An own check holds every spare
+cell of each revision to its master, place and orientation.
+
+The spares are not part of the RTL. They have no function, since their
+outputs are open, so they lie outside every register and output cone that
+equivalence and the rtl check compare in functional mode. In the RTL they
+would have to be kept through synthesis by attributes and would then be
+placed by the placer rather than on the grid. The flow therefore adds them
+after scan replacement and the power grid (``flow/spares.tcl``). Sign-off's
+structure, equivalence and rtl checks passed with no entry for them on
+run 024's final netlist with the 49 banks added, and the configurations
+carry none.
+
 7 Timing budgets
 ================
 
@@ -610,7 +690,7 @@ rail.
 8 Revisions
 ===========
 
-The block is released in the three revisions listed below. They share the
+The block is released in the revisions listed below. They share the
 function apart from the slot layout, the macros and their places, the clock
 trees and the scan chains. Each later revision is an ECO on the final
 database of the one before it.
@@ -635,6 +715,10 @@ database of the one before it.
      - The final database of ``slc_eco`` from the same run
      - Slot order. The fields of every output slot are reordered, with
        wiring changes only.
+   * - ``slc_qual``
+     - The final database of ``slc_frame`` from the same run
+     - Quality-1 veto (section 8.3), built from the base's spare cells
+       (section 6.6) with wiring changes only.
 
 8.1 Slot order
 --------------
@@ -695,6 +779,76 @@ released testbench must fail against the patched RTL.
 The own checks of ``slc_frame`` are the scan shift through every chain,
 the four-state run on the patched RTL and its netlist, and the clock-tree
 figures against ``slc_eco``, which must be the same to the picosecond.
-Run 024 missed that: its latest ``core_clk`` sink arrives 4 ps earlier
-than in ``slc_eco`` at both corners, with the clock-tree cells and that
-sink's clock wires unchanged (README, open items).
+In run 024 the detailed router of the change reworked the wires of 20
+clock nets that it was not asked to touch, among them the trunk net
+``clknet_2_0_0_u_align.bw_clock`` on the path to the latest ``core_clk``
+sink, which came out 45 ohm and 1.7 fF lighter and brought that sink 4 ps
+earlier. The metal-only stages therefore hold the wiring of every clock net
+as fixed while they route and stop if any of it has moved. New signal
+wires can still pass beside and over clock wires. On a trial on run 024's
+``slc_eco`` that left 30 clock nets with up to 2.1 fF more or less coupling
+and the insertion delay and skew of both domains unchanged to the
+picosecond (runs/025-clock-identity.rst).
+
+8.3 Quality-1 veto
+------------------
+
+A segment of quality 1 is built from one detector layer group, and
+``slc_qual`` lets each sector leave such segments out of its coincidence.
+COIN_REQ gains the field Q1_VETO in bits 3:2, bit 2 for sector A and bit 3
+for sector B. The fields of COIN_REQ (0x0008) in ``slc_qual`` are given in
+the table below.
+
+=====  ========  ======  =====  ===============================================
+Bits   Field     Access  Reset  Function
+=====  ========  ======  =====  ===============================================
+1:0    COIN_REQ  RW      0x3    Coincidence required, bit 0 sector A
+3:2    Q1_VETO   RW      0x0    Quality-1 segments vetoed, bit 2 sector A
+31:4   none      RO      0      Read 0, writes ignored
+=====  ========  ======  =====  ===============================================
+
+While the Q1_VETO bit of a sector is 1, a segment of quality 1 passes no
+threshold for the candidates of that sector. The first condition of the
+window test (section 2.2) then reads that the quality is neither 0 nor 1.
+Segments of quality 2 to 7 are tested as before, and the best segment is
+chosen by its full quality among the segments that pass. The veto of one
+sector does not act on the other, so an overlap segment of quality 1 can
+pass for sector B and not for sector A. With both bits 0 the function is
+exactly that of ``slc_frame``.
+
+Q1_VETO follows the rule of every configuration field. A crossing uses the
+value that the register holds in its cycle 0, also when a write lands while
+crossings are in flight, so no crossing sees the old COIN_REQ with the new
+veto. The match arrays read the veto in cycle 4, where ``pair_q`` loads at
+edge 5. The next crossing can be accepted in cycle 3 and reload an edge-1
+register at edge 4, so each bit is carried in two stages in the aligner. The
+register and its stages are listed in the table below.
+
+===========================  =======  ======================  ===============
+Register                     Edge     Enable                  Loaded from
+===========================  =======  ======================  ===============
+``u_csr.q1_veto``            any      Write of COIN_REQ       AHB data 3:2
+``u_align.q1_veto_q``        1        Accepted bw strobe      ``q1_veto``
+``u_align.match_q1_veto_q``  2        Token of cycle 1        ``q1_veto_q``
+===========================  =======  ======================  ===============
+
+The register is reset to 0 with the core, and the two stages have no reset,
+as the other configuration stages. The six flops are spare scan flops on the
+free ``core_clk`` tree, each holding through a spare MUX2 selected by its
+enable. They are the one exception to the clock-gated stage registers of
+section 3. In each match array the veto clears bit 0 of a segment's quality
+on the inputs of the comparators' "quality not 0" test only, with one gated
+copy a segment (11 an array). The capture register ``quality_q`` keeps the
+raw quality, because a cleared bit 0 would turn quality 3 into 2 and change
+the best segment.
+
+The workload vectors of ``slc_qual`` are written with COIN_REQ 0x5, so
+sector A requires coincidence and vetoes quality 1 while sector B does
+neither. With COIN_REQ 0x1 the generator gives the vectors of ``slc_frame``
+bit for bit.
+
+Note for software. Bits 3:2 of COIN_REQ take writes and read back from
+``slc_qual`` on, where earlier revisions ignored them and read 0. A word
+with either bit set now arms the veto of its sector, so software must write
+0 to bits 3:2 unless it means to veto, and a read-back check must compare
+bits 3:0.

@@ -254,12 +254,17 @@ proc side_loads {nets} {
     return [dict keys $insts]
 }
 
+# The spare cells and their tie nets stay frozen, as the base left them
 proc thaw {block} {
     foreach inst [$block getInsts] {
-        $inst setDoNotTouch 0
+        if {![string match spare_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
     }
     foreach net [$block getNets] {
-        $net setDoNotTouch 0
+        if {![string match spare_* [$net getName]]} {
+            $net setDoNotTouch 0
+        }
     }
 }
 

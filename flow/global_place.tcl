@@ -3,7 +3,7 @@
 # ============================================================================
 source [file dirname [info script]]/common.tcl
 
-load_stage 2_3_pdn.odb 2_3_pdn.sdc
+load_stage 2_4_spares.odb 2_4_spares.sdc
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -10,8 +10,9 @@ read_db $build/$stage.odb
 write_def $build/images/$stage.def
 gui::dump_heatmap RUDY $build/images/${stage}_rudy.csv
 
-# Small-wheel input registers and candidate output registers are drawn in
-# colours of their own, to show where the pin-move revision's paths start.
+# Small-wheel input registers, candidate output registers and spare cells
+# are drawn in colours of their own, to show where the pin-move revision's
+# paths start and where the spares sit.
 set small_wheel "align\[^.\]*\\.([join $::env(SMALL_WHEEL_REGS) |])\\M"
 set output      {^u_rank\.cand_\w+(\\?\[\d+\\?\])?_reg$}
 
@@ -23,7 +24,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set kind cell
-    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+        set kind spare
+    } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
         if {[regexp $small_wheel [$inst getName]]} {
             set kind small_wheel
         } elseif {[regexp $output [$inst getName]]} {

@@ -90,8 +90,10 @@ while not iterator.at_end():
 # ----------------------------------------------------------------------------
 # The DEF reader gives standard cells no outline, so their boxes come from a
 # list that the flow writes.
-# Small-wheel input registers are red and candidate output registers orange.
-cell_kinds = {"cell": (999, 0x3050a0), "small_wheel": (997, 0xe02020), "output": (998, 0xf08000)}
+# Small-wheel input registers are red, candidate output registers orange and
+# spare cells green.
+cell_kinds = {"cell": (999, 0x3050a0), "small_wheel": (997, 0xe02020), "output": (998, 0xf08000),
+              "spare": (996, 0x10c040)}
 if cells_file and not heatmap_file:
     cell_layers = {kind: layout.layer(pya.LayerInfo(number, 0, kind.upper())) for kind, (number, _) in cell_kinds.items()}
     with open(cells_file) as stream:

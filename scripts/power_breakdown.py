@@ -18,10 +18,12 @@ CLOCK = "clock tree total"
 FLOPS = "flip-flops"
 LATCHES = "latches"
 HOLD = "hold cells"
+SPARES = "spare cells"
 OTHER = "other logic"
 GATES = "gates"
 CLOCK_UNIT = "clock tree"
 TOP_UNIT = "top-level (repair, port buffers)"
+SPARE_UNIT = "spare banks"
 
 # Sign-off instance names and masters
 SRAM_KINDS = {"512x64": "window maps 512x64", "512x32": "pT tables 512x32"}
@@ -78,6 +80,8 @@ def classify(name, master):
         size = re.search(r"\d+x\d+", master)
         kind = size.group(0) if size else master
         return SRAM, SRAM_KINDS.get(kind, kind)
+    if name.startswith("spare_"):
+        return SPARES, None
     for label, prefixes in CLOCK_NAMES:
         if name.startswith(prefixes):
             return CLOCK, label
@@ -104,6 +108,8 @@ def unit_of(name, group, part):
     # Clock gates stay in the unit they gate, so that the unit's sub-split shows them.
     if group == CLOCK and part != GATES:
         return CLOCK_UNIT, "other"
+    if group == SPARES:
+        return SPARE_UNIT, "flops" if re.search(r"_flop\d+$", name) else "other"
     first = name.split(".", 1)[0]
     unit = first if first.startswith("u_") else TOP_UNIT
     if group in (FLOPS, LATCHES):
@@ -191,12 +197,13 @@ def group_rows(figures):
         (FLOPS, None),
         (LATCHES, None),
         (HOLD, None),
+        (SPARES, None),
         (OTHER, [label for label, _ in OTHER_NAMES] + OTHER_REST),
     ]
     rows = []
     for group, parts in layout:
         if parts is None:
-            if group == LATCHES and (group, None) not in groups:
+            if group in (LATCHES, SPARES) and (group, None) not in groups:
                 continue
             rows.append((group, "", groups.get((group, None), (0, 0.0))))
             continue

@@ -375,10 +375,12 @@ ci-place: global-place
 # ECO is built, and slc_eco's while the slot-order ECO is built. The
 # project's own checks and the hand-off views come last. Each is a make
 # target of its own, and one that is missing fails the run.
-SIGNOFF_CHECKS     := check-scan check-four-state check-clock checks-eco checks-frame
+SIGNOFF_CHECKS     := check-scan check-four-state check-clock check-spares check-counter-wrap checks-eco checks-frame \
+                      checks-qual
 SIGNOFF_OUT        := build/signoff/slc
 ECO_SIGNOFF_OUT    := build/signoff/slc_eco
 FRAME_SIGNOFF_OUT  := build/signoff/slc_frame
+QUAL_SIGNOFF_OUT   := build/signoff/slc_qual
 # --record renews runs/signoff.csv, whose figures the record check holds later runs to
 SIGNOFF_ARGS       ?=
 
@@ -397,6 +399,7 @@ endef
 signoff: gds pin-order-slc
 	@mkdir -p $(LOGS)
 	@echo 1 > $(LOGS)/signoff_eco_status.txt; echo 1 > $(LOGS)/signoff_frame_status.txt
+	@echo 1 > $(LOGS)/signoff_qual_status.txt
 	@{ $(call signoff_run,signoff,signoff/slc.toml,$(SIGNOFF_OUT)); } & \
 	built=1; $(MAKE) --no-print-directory eco pin-order-slc_eco frame-design frame-synth || built=0; \
 	wait; cat $(LOGS)/signoff.log; \
@@ -406,12 +409,17 @@ signoff: gds pin-order-slc
 	    wait; cat $(LOGS)/signoff_eco.log; \
 	fi; \
 	if [ $$built -eq 1 ]; then \
-	    $(call signoff_run,signoff_frame,signoff/slc_frame.toml,$(FRAME_SIGNOFF_OUT)); \
-	    cat $(LOGS)/signoff_frame.log; \
+	    { $(call signoff_run,signoff_frame,signoff/slc_frame.toml,$(FRAME_SIGNOFF_OUT)); } & \
+	    $(MAKE) --no-print-directory qual-design qual-synth qual pin-order-slc_qual || built=0; \
+	    wait; cat $(LOGS)/signoff_frame.log; \
+	fi; \
+	if [ $$built -eq 1 ]; then \
+	    $(call signoff_run,signoff_qual,signoff/slc_qual.toml,$(QUAL_SIGNOFF_OUT)); \
+	    cat $(LOGS)/signoff_qual.log; \
 	fi
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) views port-slack
 	@exit $$(( $$(cat $(LOGS)/signoff_status.txt) + $$(cat $(LOGS)/signoff_eco_status.txt) \
-	    + $$(cat $(LOGS)/signoff_frame_status.txt) ))
+	    + $$(cat $(LOGS)/signoff_frame_status.txt) + $$(cat $(LOGS)/signoff_qual_status.txt) ))
 
 .PHONY: clean-flow FORCE
 clean-flow:
@@ -420,11 +428,16 @@ clean-flow:
 FORCE:
 
 # ============================================================================
-# Pin-move and slot-order ECOs, and hand-off views
+# Pin-move, slot-order and quality-1 veto ECOs, and hand-off views
 # ============================================================================
 include eco/eco.mk
+include eco/patched_design.mk
+include eco/metal_only.mk
 include eco/frame_design.mk
 include eco/frame.mk
+include eco/qual_design.mk
+include eco/qual_bench.mk
+include eco/qual.mk
 include mk/views.mk
 include mk/power.mk
 
@@ -437,8 +450,8 @@ include mk/power.mk
 # constraints and the pin-side check of its pin move.
 CI_BUILD := build/ci
 
-.PHONY: ci ci-model ci-bench ci-early ci-eco ci-eco-pins ci-frame
-ci: ci-model ci-bench ci-place ci-early ci-eco ci-frame
+.PHONY: ci ci-model ci-bench ci-early ci-eco ci-eco-pins ci-frame ci-qual
+ci: ci-model ci-bench ci-place ci-early ci-eco ci-frame ci-qual
 
 ci-model:
 	python3 -m pytest -q model
@@ -455,6 +468,10 @@ ci-eco: eco-sdc ci-eco-pins
 # The slot-order revision's patched design and its bench
 ci-frame: eco-sdc frame-design
 	signoff run signoff/slc_frame.toml --only lock,design,bench --out $(CI_BUILD)/frame
+
+# The quality-1 veto revision's patched design and its bench
+ci-qual: eco-sdc qual-design
+	signoff run signoff/slc_qual.toml --only lock,design,bench --out $(CI_BUILD)/qual
 
 # The ECO's pin move on the placed database, in a separate session, then
 # the floorplan check with the ECO's pin sides
@@ -537,6 +554,8 @@ check-clock:
 	done; \
 	cat $(CHECKS)/clock_tree.txt 2>/dev/null; \
 	exit $$status
+
+include mk/counter_wrap.mk
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -640,6 +659,32 @@ check-floorplan-frame:
 check-spares-frame:
 	$(MAKE) --no-print-directory check-spares CHECKS=$(FRAME_CHECKS) SPARE_DB=$(FRAME_BUILD)/6_final.odb
 
+# ----------------------------------------------------------------------------
+# Quality-1 veto ECO
+# ----------------------------------------------------------------------------
+# The same checks on slc_qual's final database, under $(QUAL_CHECKS). The
+# clock nets are held through its route, so the clock tree must match
+# slc_frame's figure for figure.
+.PHONY: checks-qual check-clock-qual check-scan-qual check-floorplan-qual check-spares-qual mask-changes-qual
+checks-qual: check-clock-qual check-scan-qual check-floorplan-qual check-spares-qual \
+    check-four-state-qual qual-frame-bench mask-changes-qual
+
+check-clock-qual: check-clock-frame
+	$(call clock_difference,$(QUAL_CHECKS),$(QUAL_BUILD)/6_final.odb,$(FRAME_CHECKS),--identical)
+
+check-scan-qual:
+	$(MAKE) --no-print-directory check-scan CHECKS=$(QUAL_CHECKS) SCAN_DB=$(QUAL_BUILD)/6_final.odb \
+	    SCAN_CHAINS=$(FLOW_BUILD)/reports/scan_chains.txt
+
+check-floorplan-qual:
+	$(MAKE) --no-print-directory -o $(QUAL_BUILD)/6_final.odb -o $(FLOW_BUILD)/2_1_floorplan.odb check-floorplan \
+	    CHECK_DB=$(QUAL_BUILD)/6_final.odb PIN_PLAN=eco
+
+check-spares-qual:
+	$(MAKE) --no-print-directory check-spares CHECKS=$(QUAL_CHECKS) SPARE_DB=$(QUAL_BUILD)/6_final.odb
+
+mask-changes-qual: $(QUAL_BUILD)/reports/mask_changes.txt
+
 mask-changes: $(FRAME_BUILD)/reports/mask_changes.txt
 
 # ----------------------------------------------------------------------------
@@ -649,7 +694,7 @@ mask-changes: $(FRAME_BUILD)/reports/mask_changes.txt
 # and the frame registers' D pins of each revision, on sign-off's
 # parasitics; a report that judges nothing.
 PORT_REPORT := $(CHECKS)/port_slack.txt
-PORT_REVISIONS := slc:$(FLOW_BUILD):$(FUNC_SDC) slc_eco:$(ECO_BUILD):$(ECO_SDC) slc_frame:$(FRAME_BUILD):$(ECO_SDC)
+PORT_REVISIONS := slc:$(FLOW_BUILD):$(FUNC_SDC) slc_eco:$(ECO_BUILD):$(ECO_SDC) slc_frame:$(FRAME_BUILD):$(ECO_SDC) slc_qual:$(QUAL_BUILD):$(ECO_SDC)
 
 .PHONY: port-slack
 port-slack:

@@ -15,9 +15,11 @@ visible at the ports and registers. The algorithm, the pipeline and the
 floorplan are given in the specification (Small-wheel coincidence unit:
 specification).
 
-The block is released in three revisions: ``slc``, ``slc_eco`` and
-``slc_frame``. They have the same ports, frames, registers and tables, except
-the field order of the output slots, which ``slc_frame`` changes (section 3).
+The block is released in four revisions: ``slc``, ``slc_eco``, ``slc_frame``
+and ``slc_qual``. They have the same ports, frames, registers and tables,
+except the field order of the output slots, which ``slc_frame`` changes
+(section 3), and the quality-1 veto in bits 3:2 of COIN_REQ, which
+``slc_qual`` adds (section 5.1).
 The pins and port budgets of each revision are given in Integration notes of
 slc for the top level.
 
@@ -203,6 +205,30 @@ sector is masked its candidates are sent as empty slots, its tables are not
 read by the trigger path, and its tables can be accessed from AHB. STATUS bit s
 is 1 when sector s is masked and no crossing of that sector occupies its tables.
 The counters are 32 bits and wrap modulo 2^32.
+
+5.1 Quality-1 veto
+------------------
+
+In ``slc_qual`` COIN_REQ has the fields given below. The earlier revisions
+have only bits 1:0.
+
+=====  ========  ======  =====  =============================================
+Bits   Field     Access  Reset  Function
+=====  ========  ======  =====  =============================================
+1:0    COIN_REQ  RW      0x3    Coincidence required, bit 0 sector A
+3:2    Q1_VETO   RW      0x0    Quality-1 segments vetoed, bit 2 sector A
+=====  ========  ======  =====  =============================================
+
+While the Q1_VETO bit of a sector is 1, a small-wheel segment of quality 1
+passes no threshold for that sector's candidates. Segments of quality 2 to 7
+and the other sector are unaffected, and the best segment is still the one of
+highest quality among those that pass. A crossing uses the value that
+COIN_REQ holds in its cycle 0, as for every configuration register.
+
+Note for software. From ``slc_qual`` on, bits 3:2 of COIN_REQ take writes and
+read back, where the earlier revisions ignore them and read 0. A word with
+either bit set arms the veto of its sector, so software must write 0 to bits
+3:2 unless it means to veto, and a read-back check must compare bits 3:0.
 
 6 Tables
 ========

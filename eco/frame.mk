@@ -5,64 +5,9 @@
 # slc_eco's final database and changes metal and vias only.
 
 FRAME_BUILD  := build/frame
-FRAME_STAMPS := $(FRAME_BUILD)/stamps
-FRAME_LOGS   := $(FRAME_BUILD)/logs
-FRAME_COMMON := eco/scope.tcl flow/views.tcl flow/extract.tcl $(COMMON) flow/slc_flow.sdc $(ECO_SDC)
-
-define run_frame_stage
-	@mkdir -p $(FRAME_LOGS) $(FRAME_BUILD)/reports
-	@echo "== frame $(1)"
-	@start=$$(date +%s); \
-	FLOW_BUILD=$(FRAME_BUILD) FUNC_SDC=$(ECO_SDC) $(call WATCH,$(FRAME_LOGS)/$(1).log,$(FRAME_BUILD)/reports) \
-	    $(OPENROAD) eco/frame/$(2).tcl \
-	    || { tail -20 $(FRAME_LOGS)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FRAME_LOGS)/runtime.txt
-endef
-
-.PHONY: frame
-frame: $(FRAME_BUILD)/6_final.gds
-
-# ----------------------------------------------------------------------------
-# Stages
-# ----------------------------------------------------------------------------
-$(FRAME_BUILD)/0_base.odb: $(ECO_BUILD)/6_final.odb $(ECO_SDC)
-	@mkdir -p $(FRAME_BUILD)
-	cp $(ECO_BUILD)/6_final.odb $@
-	cp $(ECO_SDC) $(FRAME_BUILD)/0_base.sdc
-	cp $(ECO_SDC) $(FRAME_BUILD)/1_synth.sdc
-
-$(FRAME_STAMPS)/1_connect: $(FRAME_BUILD)/0_base.odb FORCE
-	@$(STAMP) $@ $< eco/frame/connect.tcl $(FRAME_COMMON) -- GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
-
-$(FRAME_BUILD)/1_connect.odb: $(FRAME_STAMPS)/1_connect
-	$(call run_frame_stage,1_connect,connect)
-
-$(FRAME_STAMPS)/2_route: $(FRAME_BUILD)/1_connect.odb FORCE
-	@$(STAMP) $@ $< eco/frame/route.tcl eco/wiring.tcl $(FRAME_COMMON)
-
-$(FRAME_BUILD)/2_route.odb: $(FRAME_STAMPS)/2_route
-	$(call run_frame_stage,2_route,route)
-
-$(FRAME_STAMPS)/6_final: $(FRAME_BUILD)/2_route.odb FORCE
-	@$(STAMP) $@ $< eco/frame/final.tcl $(FRAME_COMMON)
-
-$(FRAME_BUILD)/6_final.odb: $(FRAME_STAMPS)/6_final
-	$(call run_frame_stage,6_final,final)
-
-$(FRAME_BUILD)/6_final.gds: $(FRAME_BUILD)/6_final.odb flow/def2gds.py
-	@echo "== frame 6_final.gds"
-	$(call def_to_gds,$(FRAME_BUILD),$(FRAME_LOGS))
-
-# ----------------------------------------------------------------------------
-# Masks
-# ----------------------------------------------------------------------------
-# Each drawn layer of slc_frame's GDS against slc_eco's, by XOR
-$(FRAME_BUILD)/reports/mask_changes.txt: $(FRAME_BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds scripts/mask_changes.py
-	@mkdir -p $(@D)
-	klayout -zz -r scripts/mask_changes.py -rd before=$(ECO_BUILD)/6_final.gds -rd after=$(FRAME_BUILD)/6_final.gds \
-	    -rd map=$(PLATFORM_DIR)/sg13g2.map -rd output=$@ > $(FRAME_LOGS)/mask_changes.log 2>&1 \
-	    || { tail -5 $(FRAME_LOGS)/mask_changes.log; rm -f $@; exit 1; }
-	@cat $@
+FRAME_START  := $(ECO_BUILD)
+FRAME_COMMON := eco/scope.tcl eco/wiring.tcl flow/views.tcl flow/extract.tcl $(COMMON) flow/slc_flow.sdc $(ECO_SDC)
+$(eval $(call metal_only,FRAME,frame))
 
 # ----------------------------------------------------------------------------
 # Records

@@ -36,85 +36,10 @@ FRAME_BENCH_RTL   ?= $(FRAME_RTL_FILES)
 FRAME_WORKLOAD    := +test=workload
 FRAME_STREAM      := +test=stream +sw_lead=0 +seed=1
 
-.PHONY: frame-design frame-model-test frame-synth check-four-state-frame frame-released-bench
-frame-design: $(FRAME_DESIGN)/design.json
-frame-synth: $(FRAME_SYNTH)/1_synth.v
+FRAME_EXTRA_RUN   :=
+$(eval $(call patched_design,FRAME,frame))
 
-# ============================================================================
-# Patched copy
-# ============================================================================
-$(FRAME_DESIGN)/stamps/patch: FORCE
-	@$(STAMP) $@ $(FRAME_SOURCES) $(FRAME_PATCHES)
-
-# No fuzz is allowed, and -f makes a patch that looks already applied fail
-# instead of asking whether to reverse it.
-$(FRAME_DESIGN)/logs/patch.log: $(FRAME_DESIGN)/stamps/patch
-	@echo "== frame design copy"
-	@rm -rf $(FRAME_DESIGN)/rtl $(FRAME_DESIGN)/model $(FRAME_DESIGN)/tb $(FRAME_DESIGN)/tests \
-	    $(FRAME_DESIGN)/design.json $(FRAME_DESIGN)/logs
-	@mkdir -p $(FRAME_DESIGN)/logs
-	@cp --parents $(FRAME_SOURCES) $(FRAME_DESIGN)/
-	@for patch in $(FRAME_PATCHES); do \
-	    echo "== $$patch" >> $@.partial; \
-	    patch -p1 -f --fuzz=0 --no-backup-if-mismatch -d $(FRAME_DESIGN) < $$patch >> $@.partial 2>&1 \
-	        || { cat $@.partial; echo "frame-design: $$patch does not apply" >&2; exit 1; }; \
-	done
-	@mv $@.partial $@
-
-# ----------------------------------------------------------------------------
-# Vectors of the patched generator
-# ----------------------------------------------------------------------------
-$(FRAME_CASES)/workload_out.hex: $(FRAME_DESIGN)/logs/patch.log
-	@echo "== frame vectors"
-	@python3 $(FRAME_DESIGN)/model/gen_cases.py --out $(FRAME_CASES) > $(FRAME_DESIGN)/logs/gen_cases.log 2>&1 \
-	    || { rm -rf $(FRAME_CASES); tail -20 $(FRAME_DESIGN)/logs/gen_cases.log; exit 1; }
-
-# ----------------------------------------------------------------------------
-# Design file
-# ----------------------------------------------------------------------------
-# The released design file with its sources, bench, vectors and model in
-# the copy. Constraints, flow and spec stay where they are.
-$(FRAME_DESIGN)/design.json: design.json $(FRAME_CASES)/workload_out.hex
-	@python3 -c 'import json, os, sys; \
-	    released, folder, output = sys.argv[1:]; \
-	    design = json.load(open(released)); \
-	    bench = design["bench"]; \
-	    copy = lambda paths: [os.path.join(folder, path) for path in paths]; \
-	    design.update(files=copy(design["files"]), inc=copy(design["inc"]), model=os.path.join(folder, design["model"])); \
-	    bench.update(files=copy(bench["files"]), inc=copy(bench["inc"]), data=copy(bench["data"])); \
-	    named = design["files"] + design["inc"] + bench["files"] + bench["inc"] + bench["data"] + [design["model"]]; \
-	    missing = [path for path in named if not os.path.exists(path)]; \
-	    missing and sys.exit("frame-design: not in the copy: " + " ".join(missing)); \
-	    open(output, "w").write(json.dumps(design, indent=2) + "\n")' design.json $(FRAME_DESIGN) $@
-
-# ============================================================================
-# Model tests
-# ============================================================================
-frame-model-test: $(FRAME_DESIGN)/design.json
-	python3 -m pytest -q -p no:cacheprovider $(FRAME_DESIGN)/model
-
-# ============================================================================
-# Synthesis
-# ============================================================================
-$(FRAME_SYNTH)/stamps/1_synth: $(FRAME_DESIGN)/logs/patch.log FORCE
-	@$(STAMP) $@ $(FRAME_RTL_FILES) flow/synth.tcl flow/abc_delay.script $(COMMON) \
-	    -- MATCH_SEGMENTS=$(MATCH_SEGMENTS) CORE_PERIOD_PS=$(CORE_PERIOD_PS)
-
-$(FRAME_SYNTH)/1_synth.v: $(FRAME_SYNTH)/stamps/1_synth
-	@mkdir -p $(FRAME_SYNTH)/logs $(FRAME_SYNTH)/reports
-	@echo "== frame 1_synth"
-	@start=$$(date +%s); \
-	FLOW_BUILD=$(FRAME_SYNTH) RTL_FILES="$(FRAME_RTL_FILES)" yosys -c flow/synth.tcl > $(FRAME_SYNTH)/logs/1_synth.log 2>&1 \
-	    || { tail -20 $(FRAME_SYNTH)/logs/1_synth.log; exit 1; }; \
-	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(FRAME_SYNTH)/logs/runtime.txt
-
-# ============================================================================
-# Four-state run
-# ============================================================================
-check-four-state-frame: $(FRAME_DESIGN)/logs/patch.log $(FRAME_SYNTH)/1_synth.v
-	$(MAKE) --no-print-directory check-four-state CHECKS=$(FRAME_CHECKS) RTL_FILES="$(FRAME_RTL_FILES)" \
-	    FOUR_STATE_BENCH=$(FRAME_DESIGN)/tests/four_state/slc_four_state_tb.sv \
-	    FOUR_STATE_NETLIST=$(FRAME_SYNTH)/1_synth.v
+.PHONY: frame-released-bench
 
 # ============================================================================
 # Released bench on the patched RTL

@@ -176,8 +176,11 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buf
 # at -0.086 ns whose nor4_2 drove 0.088 pF through the corridor below the
 # notch at 1.23 ns of slew, 1.07 ns of the path: the moved nets' coupling
 # slowed that weak driver most, and repair_timing resized one cell a
-# round and could not buffer the net (RSZ-0075). Registers and macros
-# keep their outputs.
+# round and could not buffer the net (RSZ-0075). At 0.8 ns of slew the
+# buffer saves 0.28 to 0.36 ns after the kit's weak gates, eight times the
+# rounds' floor, and below about 0.4 ns it saves nothing (nor2_1, nand2_1,
+# nor4_2 and a22oi_1 on a lumped load at the slow corner, printed by
+# scripts/weak_driver_gain.tcl). Registers and macros keep their outputs.
 set weak_drivers [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
         -slack_max $setup_floor] {

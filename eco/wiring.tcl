@@ -1,11 +1,12 @@
 # ============================================================================
-# wiring.tcl : clock wiring held fixed through a metal-only route
+# wiring.tcl : held wiring and stages of the metal-only changes
 # ============================================================================
 # The detailed router reworks any net in a window with violations, clock
 # trunks included (20 clock nets in run 024's slot-order change, one of
 # them 45 ohm shorter on the latest sink's path). A net whose wire paths
 # are of type FIXED is left as it is, so every clock net's paths are
-# re-encoded as FIXED ahead of the route and as ROUTED after it.
+# re-encoded as FIXED ahead of the route and as ROUTED after it. The
+# quality-1 veto holds every routed net in the same way.
 
 # Wire opcodes of odb's decoder
 array set ::wire_opcode {
@@ -111,21 +112,44 @@ proc wire_shapes {net} {
     return [lsort $shapes]
 }
 
-# Holds every routed clock net and returns their names and shapes
-proc hold_clock_wiring {block} {
+# Holds the wiring of the given nets and returns their names and shapes
+proc hold_wiring {nets} {
     set held [dict create]
+    foreach net $nets {
+        dict set held [$net getName] [wire_shapes $net]
+        retype_wire $net FIXED
+    }
+    return $held
+}
+
+# Every routed clock net
+proc hold_clock_wiring {block} {
+    set nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-            dict set held [$net getName] [wire_shapes $net]
-            retype_wire $net FIXED
+            lappend nets $net
         }
     }
+    set held [hold_wiring $nets]
     utl::info FLW 602 "[dict size $held] clock nets held as fixed wiring"
     return $held
 }
 
+# Every routed signal and clock net, so that only unrouted nets are drawn
+proc hold_routed_wiring {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    set held [hold_wiring $nets]
+    utl::info FLW 605 "[dict size $held] routed nets held as fixed wiring"
+    return $held
+}
+
 # Frees the held nets again and stops if the router moved any of them
-proc release_clock_wiring {block held} {
+proc release_held_wiring {block held} {
     set moved {}
     dict for {name shapes} $held {
         set net [$block findNet $name]
@@ -139,7 +163,58 @@ proc release_clock_wiring {block held} {
         }
     }
     if {[llength $moved] > 0} {
-        utl::error FLW 603 "[llength $moved] held clock nets were rerouted, such as [lindex $moved 0]"
+        utl::error FLW 603 "[llength $moved] held nets were rerouted, such as [lindex $moved 0]"
     }
-    utl::info FLW 604 "[dict size $held] held clock nets keep their wiring"
+    utl::info FLW 604 "[dict size $held] held nets keep their wiring"
+}
+
+# ----------------------------------------------------------------------------
+# Metal-only stages
+# ----------------------------------------------------------------------------
+# Detailed routing with the held nets fixed. Antennas are repaired with
+# jumpers only, since a diode is a cell, and no cell may change.
+proc route_metal_only {block stage held} {
+    set before [cell_snapshot $block]
+    detail_route_eco $stage
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas -report_file $::reports/${stage}_antennas_$round.txt]
+        utl::info FLW 411 "antenna round $round: $violations nets over the ratio"
+        if {$violations == 0} {
+            break
+        }
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -jumper_only
+        detail_route_eco $stage
+    }
+    if {$violations > 0} {
+        utl::error FLW 412 "$violations nets over the antenna ratio after three rounds of jumpers"
+    }
+    release_held_wiring $block $held
+    if {[llength [changed_cells $block $before]] > 0 || [llength [$block getInsts]] != [dict size $before]} {
+        utl::error FLW 413 "routing added, removed, moved or resized cells"
+    }
+}
+
+# Final database, netlist, extraction and timing of a metal-only change.
+# No filler is placed, unlike the pin-move ECO's last stage: every cell,
+# fill too, stays where the start database has it.
+proc final_metal_only {} {
+    set ::clock_tree_built 1
+    load_routed_stage 2_route.odb $::flow_sdc
+    check_placement -verbose
+    global_connect
+
+    save_stage 6_final
+    write_def $::build/6_final.def
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp} \
+        $::build/6_final.v
+
+    read_extracted 6_final
+    report_stage 6_final {slow typ fast}
+
+    utl::redirectFileBegin $::reports/6_final_clock_latency.txt
+    foreach corner {slow fast} {
+        puts "Corner $corner"
+        report_clock_latency -scenes $corner -digits 3
+    }
+    utl::redirectFileEnd
 }

@@ -1,12 +1,12 @@
 # ============================================================================
-# views.mk : hand-off views of the three revisions
+# views.mk : hand-off views of the four revisions
 # ============================================================================
 ifndef FLOW_BUILD
 $(error mk/views.mk needs the Makefile's settings: include it after them)
 endif
 
 VIEWS          := build/views
-VIEW_REVISIONS := slc slc_eco slc_frame
+VIEW_REVISIONS := slc slc_eco slc_frame slc_qual
 
 # ----------------------------------------------------------------------------
 # Revisions
@@ -24,6 +24,10 @@ slc_eco_shift_SDC   := constraints/slc_shift.sdc
 slc_frame_DB        := build/frame
 slc_frame_func_SDC  := build/eco/constraints/slc_func.sdc
 slc_frame_shift_SDC := constraints/slc_shift.sdc
+
+slc_qual_DB         := build/qual
+slc_qual_func_SDC   := build/eco/constraints/slc_func.sdc
+slc_qual_shift_SDC  := constraints/slc_shift.sdc
 
 # Sign-off's parasitics, one file a corner
 CORNER_slow := slow_1p08V_125C

@@ -47,11 +47,13 @@ MAX_ROUTING_LAYER  := Metal5
 # Share of tracks global routing leaves free on Metal2, Metal3, Metal4, Metal5
 GRT_ADJUSTMENTS    ?= 0.50 0.50 0.10 0.15
 HOLD_MARGIN_NS     := 0.05
-# The routed rounds of the base and the ECO repair hold to this margin:
-# release 1.2 keeps release 1.1's worst hold slack (+0.052 ns for slc,
-# +0.054 ns for slc_eco by sign-off), and at 0.05 ns the base's rounds
-# stopped at +0.050 ns (run 023).
+# The routed rounds of the base and of the ECO repair hold to these
+# margins: each release keeps the last one's worst hold slack (release
+# 1.2: +0.058 ns for slc, +0.065 ns for slc_eco by sign-off). At 0.05 ns
+# the base's rounds stopped at +0.050 ns (run 023), and at 0.06 ns the
+# ECO's at +0.058 ns (run 026).
 ROUTE_HOLD_MARGIN_NS := 0.06
+ECO_HOLD_MARGIN_NS   := 0.075
 SMALL_WHEEL_REGS   := sw_frame_q sw_bcid_q segment_q
 
 FLOW_BUILD := build/flow
@@ -60,7 +62,7 @@ LOGS       := $(FLOW_BUILD)/logs
 
 export FLOW_BUILD PLATFORM_DIR THREADS MATCH_SEGMENTS CORE_PERIOD_PS UTILIZATION PLACE_DENSITY
 export CAND_OUTPUT_ECO_NS SW_INPUT_ECO_NS REPAIR_PASSES MAX_ROUTING_LAYER GRT_ADJUSTMENTS SMALL_WHEEL_REGS SRAM_LEFS SRAM_LIBS_SLOW RTL_FILES
-export SRAM_LIBS_FAST SRAM_LIBS_TYP HOLD_MARGIN_NS ROUTE_HOLD_MARGIN_NS FUNC_SDC
+export SRAM_LIBS_FAST SRAM_LIBS_TYP HOLD_MARGIN_NS ROUTE_HOLD_MARGIN_NS ECO_HOLD_MARGIN_NS FUNC_SDC
 export LIB_SLOW := $(STDCELL_LIB)
 export LIB_FAST := $(STDCELL_FAST)
 export LIB_TYP  := $(STDCELL_TYP)

@@ -691,7 +691,7 @@ rail.
 ===========
 
 The block is released in the revisions listed below. They share the
-function apart from the slot layout, the macros and their places, the clock
+function apart from the slot layout and the quality-1 veto, the macros and their places, the clock
 trees and the scan chains. Each later revision is an ECO on the final
 database of the one before it.
 
@@ -755,14 +755,15 @@ with its cause.
 --------------------------
 
 A metal-only change holds only against the database that it starts from.
-The three revisions are therefore built, signed off and released together
-from one ``make signoff`` run, in which ``slc`` and ``slc_eco`` are signed
-off again. This relies on the flow giving the same databases for one commit
+The four revisions are therefore built, signed off and released together
+from one ``make signoff`` run, in which ``slc``, ``slc_eco`` and
+``slc_frame`` are signed off again. This relies on the flow giving the same databases for one commit
 at a fixed thread count, which holds since release 1.0.1 (run 020).
 Sign-off's frozen check of ``slc_frame`` holds the ports, the clock tree,
 the base layers, the pins, the pin order, the outline and TopMetal1 against
 the final database of ``slc_eco``, and allows no cell to be added, removed,
-resized or moved.
+resized or moved. That of ``slc_qual`` holds the same against the final
+database of ``slc_frame``.
 Metal5 is not held, because it carries signals that the detailed router
 reworks beside the changed nets.
 
@@ -852,3 +853,42 @@ Note for software. Bits 3:2 of COIN_REQ take writes and read back from
 with either bit set now arms the veto of its sector, so software must write
 0 to bits 3:2 unless it means to veto, and a read-back check must compare
 bits 3:0.
+
+8.4 Veto layout
+---------------
+
+``slc_qual`` is a metal-only ECO on the spare cells of ``slc_frame``'s
+final database (``eco/qual/veto.tcl``). A spare is free while every input
+is on its bank's tie net. The change takes the free spare of the needed
+kind nearest its target, moves its inputs to functional nets and moves
+loads onto its output. No cell is added, removed, resized or moved. The
+parts of the change are given in the table below.
+
+==========================  ========================  ======================================
+Part                        Spares                    Connections
+==========================  ========================  ======================================
+Q1_VETO register, 2 bits    2 flops, 2 MUX2, 1 AND2   Enable register_write AND the index-2
+                                                      write select of coin_req, data
+                                                      ``wdata_q[3:2]``, reset from
+                                                      ``coin_req``'s reset net
+First stage, 2 bits         2 flops, 2 MUX2           Enable of the ``bw_clock`` gate
+Second stage, 2 bits        2 flops, 2 MUX2           Enable of the ``check_clock`` gate
+Read-back, bits 2 and 3     2 NAND2, 2 AND2           Index-2 term ANDed into one
+                                                      active-low input of the NAND that
+                                                      collects the read terms of the bit
+Veto complement             1 inverter an array       From the second stage
+Quality gates               11 an array, AND2 or      Bit 0 of the segment's quality and
+                            MUX2, whichever is        the complement, into the segment's
+                            nearer                    "quality not 0" gate in place of the
+                                                      raw bit
+==========================  ========================  ======================================
+
+In the synthesized netlist the "quality not 0" test of a segment is one
+OR3 or NOR3 an array, which placement puts beside the segment registers in
+the small-wheel corner and the east part rather than in the channels. Its
+paths to ``pass_q`` had 1.8 ns or more of setup slack in run 024, so a
+gate up to several hundred um away costs no margin that the change needs.
+The route holds every routed net of ``slc_frame`` as fixed wiring, so the
+detailed router draws only the unrouted nets of the change and moves no
+neighbour, which keeps the wiring of the setup family of the corridor
+(segment registers to ``pass_q``) and of the clock trees.

@@ -53,7 +53,7 @@ $(ECO_BUILD)/1_move.odb: $(ECO_STAMPS)/1_move
 # paths beside them, which the rounds repair a step at a time: on the
 # base of run 018 the first round's repair reached -0.241 ns from -0.561.
 $(ECO_STAMPS)/2_repair: $(ECO_BUILD)/1_move.odb FORCE
-	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) ECO_HOLD_MARGIN_NS=$(ECO_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(ECO_BUILD)/2_repair.odb: export ECO_IN  := 1_move
 $(ECO_BUILD)/2_repair.odb: export ECO_OUT := 2_repair
@@ -61,7 +61,7 @@ $(ECO_BUILD)/2_repair.odb: $(ECO_STAMPS)/2_repair
 	$(call run_eco_stage,2_repair,repair)
 
 $(ECO_STAMPS)/3_repair: $(ECO_BUILD)/2_repair.odb FORCE
-	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) ECO_HOLD_MARGIN_NS=$(ECO_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(ECO_BUILD)/3_repair.odb: export ECO_IN  := 2_repair
 $(ECO_BUILD)/3_repair.odb: export ECO_OUT := 3_repair
@@ -69,7 +69,7 @@ $(ECO_BUILD)/3_repair.odb: $(ECO_STAMPS)/3_repair
 	$(call run_eco_stage,3_repair,repair)
 
 $(ECO_STAMPS)/4_repair: $(ECO_BUILD)/3_repair.odb FORCE
-	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) ECO_HOLD_MARGIN_NS=$(ECO_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(ECO_BUILD)/4_repair.odb: export ECO_IN  := 3_repair
 $(ECO_BUILD)/4_repair.odb: export ECO_OUT := 4_repair
@@ -77,7 +77,7 @@ $(ECO_BUILD)/4_repair.odb: $(ECO_STAMPS)/4_repair
 	$(call run_eco_stage,4_repair,repair)
 
 $(ECO_STAMPS)/5_repair: $(ECO_BUILD)/4_repair.odb FORCE
-	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
+	@$(STAMP) $@ $< eco/repair.tcl $(ECO_COMMON) -- HOLD_MARGIN_NS=$(HOLD_MARGIN_NS) ROUTE_HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS) ECO_HOLD_MARGIN_NS=$(ECO_HOLD_MARGIN_NS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)"
 
 $(ECO_BUILD)/5_repair.odb: export ECO_IN  := 4_repair
 $(ECO_BUILD)/5_repair.odb: export ECO_OUT := 5_repair

@@ -105,14 +105,16 @@ set worst_hold  [sta::worst_slack -min]
 set antennas    [check_antennas -report_file $reports/eco_${out_stage}_antennas_before.txt]
 utl::info FLW 232 [format "before the round: setup %.3f ns, hold %.3f ns, %d drivers over a slew or capacitance limit or within a tenth of it, %d antenna nets" \
     $worst_setup $worst_hold [llength $drivers] $antennas]
-# Setup counts as repaired from +0.035 ns: release 1.2 keeps slc_eco's
-# worst setup slack of release 1.1, +0.029 ns by sign-off, and the
-# rounds' own view reads sign-off within a picosecond. A base path below
-# the floor is one that the moved nets slowed, as the base's rounds end
-# at +0.115 ns or more. At +0.010 ns the rounds of release 1.1 stopped at
-# +0.029 ns, where they happened to end.
-set setup_floor 0.035
-if {$worst_setup >= $setup_floor && $worst_hold >= 0 && [llength $drivers] == 0 && $antennas == 0} {
+# Setup counts as repaired from +0.055 ns and hold from +0.070 ns: each
+# release keeps the last one's worst slacks of slc_eco (+0.049 and +0.065
+# ns by sign-off in release 1.2), and the rounds' own view reads sign-off
+# within a picosecond. At +0.035 ns and a hold margin of 0.06 ns the
+# rounds on the spare base stopped at +0.039 and +0.058 ns (run 026). A
+# base path below the floor is one that the moved nets slowed, as the
+# base's rounds end at +0.130 ns or more.
+set setup_floor 0.055
+set hold_floor  0.070
+if {$worst_setup >= $setup_floor && $worst_hold >= $hold_floor && [llength $drivers] == 0 && $antennas == 0} {
     utl::info FLW 233 "nothing to repair: $out_stage is $in_stage"
     save_stage $out_stage
     file copy -force $::build/$in_stage.spef $::build/$out_stage.spef
@@ -211,7 +213,7 @@ dict for {name found_at} $weak_drivers {
         eco_weak_net_${out_stage}_$weak_buffers]
     utl::info FLW 221 "$name drives its net at $found_at: its loads go to [get_full_name $buffer]"
 }
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_NS) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -skip_buffer_removal
 thaw $block
 # The nets that the round routes again get their diodes before routing,
 # as in the move stage: the far loads of each changed cell's nets.

@@ -220,11 +220,12 @@ proc over_limit_drivers {} {
 }
 
 # A round that finds nothing to repair writes its input unchanged. Setup
-# counts as repaired from +0.115 ns: release 1.2 keeps release 1.1's worst
-# setup slack, +0.112 ns by sign-off, and the rounds' own view reads
-# sign-off's worst setup within a picosecond. At a floor of +0.010 ns
-# and a margin of 0.1 ns the rounds stopped at +0.104 ns (run 023).
-set setup_floor 0.115
+# counts as repaired from +0.130 ns: each release keeps the last one's
+# worst setup slack (+0.125 ns by sign-off in release 1.2), and the rounds'
+# own view reads sign-off's worst setup within a picosecond. At a floor of
+# +0.115 ns the spare base stopped at +0.122 ns (run 026), and at +0.010
+# ns with a margin of 0.1 ns at +0.104 ns (run 023).
+set setup_floor 0.130
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set antennas    [check_antennas -report_file $reports/${out_stage}_antennas_before.txt]
@@ -321,7 +322,7 @@ utl::info FLW 118 "$cap_buffers drivers over their slew or capacitance limit buf
 # extracted than their placement estimate: rounds that repaired to +0.05 ns
 # read -0.286 and -0.114 ns after routing (run 007). The margin is 0.12 ns,
 # above the floor of +0.115 ns that a round counts as repaired.
-repair_timing -setup -setup_margin 0.12 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
+repair_timing -setup -setup_margin 0.135 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
 
 # ----------------------------------------------------------------------------
 # Hold

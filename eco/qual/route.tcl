@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 
 # Every routed net keeps its wires and the router draws only the unrouted
 # nets of the change, so that the corridor's setup family (segment
-# registers to pass_q) and the clock trees keep slc_frame's wiring.
-route_metal_only $block qual_route [hold_routed_wiring $block]
+# registers to pass_q) and the clock trees keep slc_frame's wiring. Only
+# the held nets that block a new pin's access are freed.
+route_metal_only $block qual_route [hold_routed_wiring $block] 1
 save_stage 2_route

@@ -158,13 +158,14 @@ commit.
 | model/ | Python reference model, its tests and the vector generator |
 | tb/ | self-checking top-level testbench |
 | tests/cases/ | vectors written by the model's generator |
+| tests/four_state/, tests/counter_wrap/ | benches of the own checks: four-state run, counters carried into bit 27 |
 | constraints/ | SDC of the functional and scan-shift modes |
 | flow/ | Yosys and OpenROAD scripts of the base, one per stage |
-| eco/ | pin-move ECO scripts on the base's routed database, its constraint patch and make rules; eco/frame/ the slot-order ECO's stage scripts and the patches of its design copy |
+| eco/ | pin-move ECO scripts on the base's routed database, its constraint patch and make rules; eco/frame/ and eco/qual/ the stage scripts of the slot-order and quality-1 veto ECOs and the patches of their design copies; shared make templates of a patched design copy and of a metal-only revision |
 | mk/ | make rules of the hand-off views, the stage power estimate and the clock-path listing |
 | scripts/ | own checks, view writers, pin order generator, power breakdown and estimate |
 | handoff/ | committed pin order of each revision, generated from its database |
-| signoff/ | sign-off configurations of the three revisions and the locked limits |
+| signoff/ | sign-off configurations of the four revisions and the locked limits |
 | runs/ | run table, run records, pictures and report excerpts |
 
 ## Tools
@@ -173,7 +174,8 @@ The flow needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
 KLayout, Python 3 with pytest, GNU patch, the IHP SG13G2 PDK in `$PDK_ROOT`
 and the OpenROAD flow scripts' platform files in `$FLOW_HOME`. The sign-off
 is the machine's `signoff` command, configured in `signoff/slc.toml`,
-`signoff/slc_eco.toml` and `signoff/slc_frame.toml`. Only its SIGNOFF PASS counts as signed off.
+`signoff/slc_eco.toml`, `signoff/slc_frame.toml` and `signoff/slc_qual.toml`.
+Only its SIGNOFF PASS counts as signed off.
 
 ## Use
 
@@ -186,8 +188,9 @@ lock,design,bench,coverage,mutants`, the flow through global placement with
 the floorplan check, `signoff run --early` on the placed database, and for
 the ECO `signoff run signoff/slc_eco.toml --only lock,design` on its patched
 constraints and the pin-side check of its pin move on the placed database,
-and for the slot-order revision `signoff run signoff/slc_frame.toml --only
-lock,design,bench` on its patched design copy.
+and for the slot-order and quality-1 veto revisions `signoff run
+signoff/slc_frame.toml --only lock,design,bench` and the same for
+`signoff/slc_qual.toml` on their patched design copies.
 `make place` builds the placed database in build/flow/, and each stage is
 redone only when the content of its inputs changes.
 
@@ -215,13 +218,17 @@ build/eco on a copy of the base's final database and `make frame-design
 frame-synth` writes the slot-order revision's patched design copy and its
 netlist; then `signoff/slc_eco.toml` while `make frame` builds `slc_frame`
 in build/frame on a copy of `slc_eco`'s final database (stages 1_connect,
-2_route, 6_final); then `signoff/slc_frame.toml`. It runs the own checks of
-the three revisions (scan shift, four-state run, insertion delay and skew
-per domain and corner, for the ECOs the difference from the revision they
-start from and the pin-side check, for `slc_frame` the four-state run on
-its patched RTL, the released bench's expected failure on it and the
-masks against `slc_eco`), the port slack of each, and builds the hand-off
-views. With `SIGNOFF_ARGS=--record` it renews runs/signoff.csv, whose
+2_route, 6_final); then `signoff/slc_frame.toml` while `make qual-design
+qual-synth qual` builds `slc_qual` in build/qual on a copy of
+`slc_frame`'s final database from the base's spare cells; then
+`signoff/slc_qual.toml`. It runs the own checks of the four revisions
+(scan shift, four-state run, insertion delay and skew per domain and
+corner, spare cells against the base's plan, for the ECOs the difference
+from the revision they start from and the pin-side check, for `slc_frame`
+and `slc_qual` the four-state run on their patched RTL, the earlier bench's
+expected failure on it and the masks against the start, and for the base
+the counters carried into bit 27 by `make check-counter-wrap`, about 10
+minutes), the port slack of each, and builds the hand-off views. With `SIGNOFF_ARGS=--record` it renews runs/signoff.csv, whose
 figures later runs are held to.
 
 `make frame-design` applies the patches in eco/frame/ (rank unit's slot
@@ -229,7 +236,13 @@ assignment, model layout, bench, four-state bench) to a copy under
 build/frame/design and writes its design file with vectors from the
 copy's generator; the released RTL, model, bench and vectors stay as they
 are. `make frame-released-bench` passes only when the released bench
-fails on the patched RTL (runs/frame/released_bench.txt).
+fails on the patched RTL (runs/frame/released_bench.txt). `make
+qual-design` applies the slot-order patches and then those in eco/qual/
+(quality-1 veto in the register file, the aligner and both match arrays,
+model and generator, bench with its run `+test=veto +seed=11`, four-state
+bench) to a copy under build/qual/design, and `make qual-frame-bench`
+passes only when `slc_frame`'s bench fails on the veto RTL
+(runs/qual/frame_bench.txt).
 
 Every layout stage and every sign-off run runs under `flow/watch.py`. It
 stops a stage whose detailed router has not lowered its violation count

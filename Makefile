@@ -333,6 +333,8 @@ publish-place: place
 	head -4 $(FLOW_BUILD)/reports/3_place_timing.txt > runs/place/timing.txt
 	cp $(FLOW_BUILD)/reports/synth_cells.txt runs/place/synth_cells.txt
 	cp $(FLOW_BUILD)/reports/floorplan_size.txt runs/place/floorplan_size.txt
+	cp $(FLOW_BUILD)/reports/spares.txt runs/place/spares.txt
+	cp $(FLOW_BUILD)/images/3_place_registers.png runs/place/registers.png
 
 # Estimated slack of the port paths once the small-wheel pins are moved
 # and both port budgets tightened, from the routed block.

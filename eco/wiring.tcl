@@ -5,8 +5,7 @@
 # trunks included (20 clock nets in run 024's slot-order change, one of
 # them 45 ohm shorter on the latest sink's path). A net whose wire paths
 # are of type FIXED is left as it is, so every clock net's paths are
-# re-encoded as FIXED ahead of the route and as ROUTED after it. The
-# quality-1 veto holds every routed net in the same way.
+# re-encoded as FIXED ahead of the route and as ROUTED after it.
 
 # Wire opcodes of odb's decoder
 array set ::wire_opcode {
@@ -135,19 +134,6 @@ proc hold_clock_wiring {block} {
     return $held
 }
 
-# Every routed signal and clock net, so that only unrouted nets are drawn
-proc hold_routed_wiring {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            lappend nets $net
-        }
-    }
-    set held [hold_wiring $nets]
-    utl::info FLW 605 "[dict size $held] routed nets held as fixed wiring"
-    return $held
-}
-
 # Frees the held nets again and stops if the router moved any of them
 proc release_held_wiring {block held} {
     set moved {}
@@ -173,11 +159,8 @@ proc release_held_wiring {block held} {
 # ----------------------------------------------------------------------------
 # Detailed routing with the held nets fixed. Antennas are repaired with
 # jumpers only, since a diode is a cell, and no cell may change.
-proc route_metal_only {block stage held {free_blockers 0}} {
+proc route_metal_only {block stage held} {
     set before [cell_snapshot $block]
-    if {$free_blockers} {
-        set held [free_blocking_nets $block $stage $held]
-    }
     detail_route_eco $stage
     for {set round 1} {$round <= 3} {incr round} {
         set violations [check_antennas -report_file $::reports/${stage}_antennas_$round.txt]
@@ -195,29 +178,6 @@ proc route_metal_only {block stage held {free_blockers 0}} {
     if {[llength [changed_cells $block $before]] > 0 || [llength [$block getInsts]] != [dict size $before]} {
         utl::error FLW 413 "routing added, removed, moved or resized cells"
     }
-}
-
-# Where a held wire blocks the only way to a new pin, the router leaves a
-# short between the two. A first route of a few passes finds them, and the
-# held nets named in its violations are freed for the full route, the rest
-# still held.
-proc free_blocking_nets {block stage held} {
-    detailed_route -output_drc $::reports/eco_${stage}_first_drc.rpt -droute_end_iter 8 -verbose 1
-    set report [open $::reports/eco_${stage}_first_drc.rpt r]
-    set offenders {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-        if {[dict exists $held $name]} {
-            lappend offenders $name
-        }
-    }
-    close $report
-    set offenders [lsort -unique $offenders]
-    foreach name $offenders {
-        retype_wire [$block findNet $name] ROUTED
-        dict unset held $name
-    }
-    utl::info FLW 606 "[llength $offenders] held nets freed where they blocked the change: [join $offenders {, }]"
-    return $held
 }
 
 # Final database, netlist, extraction and timing of a metal-only change.

@@ -10,9 +10,10 @@ set ::clock_tree_built 1
 load_routed_stage 1_connect.odb $flow_sdc
 set block [ord::get_db_block]
 
-# Every routed net keeps its wires and the router draws only the unrouted
-# nets of the change, so that the corridor's setup family (segment
-# registers to pass_q) and the clock trees keep slc_frame's wiring. Only
-# the held nets that block a new pin's access are freed.
-route_metal_only $block qual_route [hold_routed_wiring $block] 1
+# The clock wiring is held, so that the trees keep slc_frame's delays.
+# Holding every routed net left shorts at the spares' and gates' pins that
+# the router could not clear (run 026), so signal wires may be reworked
+# beside the change, and the trial's extracted timing judges the setup
+# family of the corridor.
+route_metal_only $block qual_route [hold_clock_wiring $block]
 save_stage 2_route

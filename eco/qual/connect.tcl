@@ -25,12 +25,6 @@ foreach net $changed {
 }
 global_route -end_incremental -congestion_report_file $reports/qual_connect_congestion.rpt
 
-# Nets to spares a few hundred um away broke the antenna ratio on Metal3
-# and Metal4, and jumpers cannot be added once the detailed router has
-# drawn them (GRT-0121). They go into the global routes here, since a
-# diode would be a cell.
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -jumper_only
-
 if {[llength [changed_cells $block $before]] > 0 || [llength [$block getInsts]] != [dict size $before]} {
     utl::error FLW 710 "the reconnection added, removed, moved or resized cells"
 }

@@ -888,7 +888,9 @@ OR3 or NOR3 an array, which placement puts beside the segment registers in
 the small-wheel corner and the east part rather than in the channels. Its
 paths to ``pass_q`` had 1.8 ns or more of setup slack in run 024, so a
 gate up to several hundred um away costs no margin that the change needs.
-The route holds every routed net of ``slc_frame`` as fixed wiring, so the
-detailed router draws only the unrouted nets of the change and moves no
-neighbour, which keeps the wiring of the setup family of the corridor
-(segment registers to ``pass_q``) and of the clock trees.
+The route holds the wiring of every clock net, as that of ``slc_frame``
+does, so the trees keep their delays. Holding every routed net of
+``slc_frame`` as well left shorts at the spares' and gates' pins that the
+detailed router could not clear (run 026), so signal wires beside the
+change may be reworked, and the setup family of the corridor (segment
+registers to ``pass_q``) is judged on the trial's extracted timing.

@@ -217,3 +217,11 @@ clock tree and routing exist.
      - none
      - 0 router violations
      - unchanged
+   * - 026-spares
+     - Spare cells in the base (49 banks, 686 cells) and the veto revision's design side; one make signoff of 2486bec: slc, slc_eco and slc_frame SIGNOFF PASS at 53.19, 54.27 and 54.27 mW with every own check passing, slc_frame's clock identity met; slc_qual trial on its slc_frame routes clean but leaves 6 nets over the antenna ratio
+     - slc +0.123, slc_eco +0.039, slc_frame +0.039 (sign-off, slow)
+     - 0 in all three at every corner and mode
+     - slc +0.062, slc_eco +0.058, slc_frame +0.058 (sign-off, fast)
+     - 0 at global route
+     - 0, 0 and 0 (kit's deck); slc_qual trial 0 router violations, 6 antenna nets
+     - 45.6% at floorplan

@@ -11,6 +11,24 @@ serializer 8 cycles after the big-wheel strobe. A 32-bit AHB-Lite slave on the
 
 ![Routed layout of the base, run 024](runs/route/layout.png)
 
+**Release 1.3 is in progress** on this branch and not yet tagged. The base
+now carries 49 banks of spare cells (686 cells, 98 of them scan flops on
+the free `core_clk` tree), placed on a grid by region before global
+placement (section 6.6 of the specification), and a fourth revision,
+`slc_qual`, adds a per-sector quality-1 veto in bits 3:2 of COIN_REQ as a
+metal-only ECO built from those spares (section 8.3 of the specification,
+section 5.1 of the interface). The metal-only routes hold the clock
+wiring, whose rerouting by the slot-order change's router was the cause
+of release 1.2's 4 ps clock step (runs/025-clock-identity.rst). Run 026
+(runs/026-spares.rst), one `make signoff` of commit `2486bec` from an
+empty folder in 3 h 56 min, signed off `slc`, `slc_eco` and `slc_frame`
+with the spares (SIGNOFF PASS, 53.19, 54.27 and 54.27 mW, setup +0.123,
++0.039 and +0.039 ns, hold +0.062, +0.058 and +0.058 ns), with every own
+check passing, `slc_frame`'s clock identity included. `slc_qual` was
+tried on a copy of that `slc_frame`: it routes clean but leaves six nets
+over the antenna ratio, so it is not signed off yet (open items). The
+figures below stay those of release 1.2 until the release run of 1.3.
+
 **Release 1.2** (tag `v1.2`, on the commit that adds these records) is
 the design of commit `62009be`, built in one call of `make signoff
 THREADS=8 SIGNOFF_ARGS=--record` on an empty build folder (run 024,
@@ -284,78 +302,73 @@ lock check's N/A line.
 
 ## Open items
 
-signoff/pending holds no row: every check that ran passes.
+signoff/pending holds no row: every check that ran passes. Release 1.3
+is not done; what stands between this branch and it:
 
-- The make call of run 024 started on commit `51dfa54` and was
-  fast-forwarded to the release commit `62009be` before any ECO stage
-  ran (run record, section 4). Every stage read the files of `62009be`,
-  and a trial of its ECO on a copy of the same base gave the same
-  databases, but no single make call has yet started on `62009be`
-  itself.
-- The ECO's new message FLW-0221 prints the slowed path's slack in
-  seconds under an "ns" label ("on a path at -0.000 ns"); the driver's
-  slew in the same line is right. The step itself selects by the floor
-  in ns. The message is to be mended with the next change of
-  `eco/repair.tcl`.
-- `slc_frame`'s own clock-tree check fails its identity test against
-  `slc_eco` (make check-clock-frame, run 024): the latest `core_clk`
-  sink, `u_align.bw_frame_q[81]`, arrives 4 ps earlier at the slow and
-  the fast corner (2.501 against 2.505 ns, 1.118 against 1.122 ns) and
-  the skew is 5 and 4 ps lower. The clock-tree cells are the same
-  (sign-off's frozen check) and so are the wires of that sink's clock
-  net (`stack_clock_net_26`, compared in the DEF files), so the change is
-  taken to come through the coupling of the signal wires around it that
-  the slot-order ECO's router reworked; this is not traced. The
-  specification asks for the same figures to the picosecond, so this
-  stays a miss, and `make signoff` ends with an error for it.
+- Release 1.3 needs one clean `make signoff THREADS=8
+  SIGNOFF_ARGS=--record` of the release commit that builds and signs off
+  the four revisions, with `signoff run --release` for each. Run 026
+  built three of them from commit `2486bec`, before the veto revision
+  was in make signoff, and `slc_qual` was built on a copy of its
+  `slc_frame` only (runs/026-spares.rst, section 4).
+- In run 026 the base ended at +0.1228 ns setup, 2 ps below release
+  1.2's +0.1247, and `slc_eco` at +0.0392 ns setup and +0.0579 ns hold
+  against release 1.2's +0.0486 and +0.0651, because the routed rounds
+  stopped at floors set for release 1.1's margins. The floors now stand
+  at +0.130 ns for the base and +0.055 ns setup and +0.070 ns hold for
+  the ECO (commit `2370113`); one more round on copies of run 026's
+  databases reached +0.149 ns for the base and +0.070 ns setup for the
+  ECO, whose hold stayed at +0.058 ns, so `slc_eco`'s hold is expected
+  to stay below release 1.2's. Its cause is not traced yet.
+- The spare flops are the earliest and the latest `core_clk` sink of
+  the base in run 026 (`spare_r10_flop0` at 1.991 ns and
+  `spare_b12_flop1` at 2.389 ns slow, skew 0.398 ns within 0.6), since
+  a lone bank's leaf buffer serves few sinks; the clock trim does not
+  treat them apart.
+- The quality gates of the veto take spares up to 664 um from the
+  "quality not 0" gates, because placement puts those gates beside the
+  segment registers in the small-wheel corner, where the spare plan
+  places none (specification, section 8.4).
 - The power check takes a macro's A_MEN and A_REN as independent; both
   are one signal here, so the macros' figure falls with the square of
   the read duty (28%), while the skipped reads save about 15% of the
   read power.
-- Setup margins stay small in the ECO revisions: +0.049 ns in `slc_eco`
-  and +0.048 ns in `slc_frame` at the slow corner (run 024). The
-  base's routed rounds repair until setup reads +0.115 ns on the flow's
-  view, which reads sign-off's figure to within a picosecond, and the
-  ECO's until +0.035 ns; the ECO's rounds also open base paths between
-  zero and that floor, and buffer a gate that still drives such a path's
-  net at over 0.8 ns of slew.
 - The ECO's repair scope is a decision of this design: besides the
   small-wheel trees (the pins' input cells, their repeaters and hold
   cells), its rounds may size and buffer the combinational cells of base
-  paths that miss after its routing or come within +0.035 ns of missing,
-  and the cells that those paths' nets drive, and it buffers a gate on
-  such a path that drives its net at over 0.8 ns of slew. The reason is that the
-  moved nets' wires add coupling to routed base wires beside them (run
-  018: a sector A path went from +0.002 to -0.533 ns with its own wires
+  paths that miss after its routing or come within the rounds' floor of
+  missing, and the cells that those paths' nets drive, and it buffers a
+  gate on such a path that drives its net at over 0.8 ns of slew (at that
+  slew an `sg13g2_buf_8` saves 0.28 to 0.36 ns after the kit's weak
+  gates, `scripts/weak_driver_gain.tcl`). The reason is that the moved
+  nets' wires add coupling to routed base wires beside them (run 018: a
+  sector A path went from +0.002 to -0.533 ns with its own wires
   unchanged), and such a path can be mended only on its own cells or by
   moving the new wires, which the corridor below the notch has no room
-  for. Registers, macros and the clock tree stay closed, and the frozen
-  check holds them.
-- Sign-off's frozen figures leave the antenna diodes out (30 cells added
-  against 252 with the diodes in run 024); its 506 cells moved are 2
-  more than the own count of cells with a function, and report.json does
-  not say which cells they are (as in run 020, section 5).
-- `slc_frame` is metal-only against the `slc_eco` of the same run only.
-  Its ECO stages read `slc_eco`'s final database of that run, and its
-  frozen check compares the two; the clean builds of runs 020 to 022
-  gave one `slc_eco` on release 1.1's base, and run 024's trial and
-  clean build one on release 1.2's (the same byte for byte through the
-  first repair round), but a build with other tools or another thread
-  count has not been compared.
-- The released bench reads only the released slot layout, and the patched
-  bench only the new one; `make frame-released-bench` shows the first
-  failing on `slc_frame`'s RTL, and no bench runs one copy of the RTL in
-  both layouts.
+  for. Registers, macros, spares and the clock tree stay closed, and the
+  frozen check holds them.
+- Sign-off's frozen figures leave the antenna diodes out, and its cells
+  moved can differ by a few from the own count of cells with a function;
+  report.json does not say which cells they are (as in run 020, section 5).
+- `slc_frame` and `slc_qual` are metal-only against the revision of the
+  same run only. A build with other tools or another thread count has
+  not been compared.
+- Each bench reads one frame layout and one COIN_REQ width: `make
+  frame-released-bench` and `make qual-frame-bench` show the earlier
+  bench failing on the later RTL, and no bench runs one copy of the RTL
+  in every layout.
 - The late-sink move of the clock trim ignores the macros between a sink
-  and its new buffer; the latest core_clk sink comes from it
-  (runs/011-clock-skew.rst).
+  and its new buffer (runs/011-clock-skew.rst).
 - The extraction, which sign-off also runs, can cut a net in two where a
   router wire chains two paths through a crowded via stack (run 009).
   Stage 5_3 buffers such a net, found by query. This is a fault of the
   extraction in the `signoff` command as well, mitigated in the layout,
   not fixed.
-- Three mutants survive on the RTL of commit `f9ca314` (the request
-  synchronizer's first stage without reset, the table port's free signal
-  without its crossing terms, and bit 27 of a counter's increment); the
-  first is unobservable at the ports, the other two are gaps of the
-  locked bench (tb/README.rst).
+- Three mutants survive sign-off's draw (tb/README.rst, section 5.2): the
+  request synchronizer's first stage without reset, which is unobservable
+  at the ports; the table port's free signal without its crossing terms,
+  which only a pulse on `scan_en` can show, since the handshake decodes
+  the next access at least three core cycles after the masking write;
+  and bit 27 of a counter's increment, which the own check `make
+  check-counter-wrap` catches in about 10 minutes, outside the bench's
+  40 s.

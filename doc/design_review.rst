@@ -125,7 +125,7 @@ tb/README.rst).
      - The change rewires the worst setup family (segment registers to ``pass_q``), which ``slc_frame`` meets by about 50 ps with no cell repair available, and reworked neighbour wires have moved a path of that family by 0.5 ns before.
      - Serious
      - The gating spares take the quality bit at the segment's "quality not 0" gate, whose paths had 1.8 ns or more of setup slack in run 024, and not on the family's own nets. The change is tried on a copy of ``slc_frame`` with extracted timing first, and the pin-move ECO's rounds now count setup as repaired from +0.055 ns. Holding every routed net through the route was tried and left shorts the router could not clear (run 026), so the route holds the clock wiring only.
-     - The trial on run 026's ``slc_frame`` (runs/026-spares.rst); the sign-off of ``slc_qual``
+     - The trial on run 026's ``slc_frame`` (runs/026-spares.rst, section 4: the veto's own complement misses setup by 1.918 ns, open); the sign-off of ``slc_qual``
    * - DR-21
      - A base spacing rule for clock nets would not cover the wires the veto adds and would cost corridor tracks; run 024's 4 ps clock step came through an upstream net.
      - Moderate

@@ -131,6 +131,27 @@ misses are to be mended by wiring (the long branches on Metal5 from the
 pin's via up) or by a nearer choice of spare; that is open, and the
 revision has not been signed off.
 
+The clean route was carried through the final stage with the antenna
+stop turned into a warning, on a trial copy only, to read the flow's
+extracted timing:
+
+.. code-block:: text
+
+   path group (flow's extraction)                 slow setup     fast hold
+   ---------------------------------------------  -------------  -----------
+   worst of the revision                          -1.918 ns      +0.055 ns
+   through the veto's complement in array B       -1.918 ns      +1.674 ns (array A)
+   into the veto's register and stages            +1.353 ns      +0.430 ns
+   slc_frame of this run, for comparison          +0.039 ns      +0.058 ns
+
+The miss is the veto's own path, not the corridor family: one
+``sg13g2_inv_1`` gives the complement to all 11 gates of an array, which
+the spare choice spread over about 660 um, after a stage flop in the east
+part. The complement is to be driven through the banks' buffers and
+inverters near each group of gates, and the gates chosen nearer the
+"quality not 0" gates. The own clock-tree identity of the trial against
+``slc_frame`` was not run.
+
 5. Not done
 ===========
 
@@ -141,5 +162,5 @@ no sign-off run on a layout; its design side passed sign-off's lock,
 design, bench, coverage and mutant checks on the patched copy (28 of 30
 and 19 of 20 mutants caught, survivors 13, 25 and 110 as on the released
 RTL), and its netlist change passed equivalence on the placed base
-(section 2). Its extracted setup and hold are given in the README where
-the trial got that far.
+(section 2). Its trial layout misses setup by 1.918 ns on the veto's
+complement (section 4).

@@ -26,7 +26,8 @@ with the spares (SIGNOFF PASS, 53.19, 54.27 and 54.27 mW, setup +0.123,
 +0.039 and +0.039 ns, hold +0.062, +0.058 and +0.058 ns), with every own
 check passing, `slc_frame`'s clock identity included. `slc_qual` was
 tried on a copy of that `slc_frame`: it routes clean but leaves six nets
-over the antenna ratio, so it is not signed off yet (open items). The
+over the antenna ratio and misses setup by 1.918 ns on the veto's own
+path, so it is not signed off yet (open items). The
 figures below stay those of release 1.2 until the release run of 1.3.
 
 **Release 1.2** (tag `v1.2`, on the commit that adds these records) is
@@ -325,6 +326,17 @@ is not done; what stands between this branch and it:
   `spare_b12_flop1` at 2.389 ns slow, skew 0.398 ns within 0.6), since
   a lone bank's leaf buffer serves few sinks; the clock trim does not
   treat them apart.
+- `slc_qual`'s trial layout on run 026's `slc_frame` (runs/026-spares.rst,
+  section 4) routes clean with the clock wiring held, but six long new
+  nets stay over the antenna ratio (204 to 346 against 200 on Metal3 or
+  Metal4), which jumpers after detailed routing cannot mend, and setup
+  misses by 1.918 ns at the slow corner on the veto's complement, which
+  one `sg13g2_inv_1` drives to all 11 gates of an array spread over about
+  660 um. Both are to be mended by the choice of spares (the banks'
+  buffers and inverters near each group of gates) and by wiring, before
+  the release run. Holding every routed net through that route left
+  shorts at the new pins that the router could not clear, so the route
+  holds the clock wiring only, as `slc_frame`'s does.
 - The quality gates of the veto take spares up to 664 um from the
   "quality not 0" gates, because placement puts those gates beside the
   segment registers in the small-wheel corner, where the spare plan

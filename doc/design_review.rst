@@ -89,7 +89,7 @@ tb/README.rst).
    * - DR-13
      - The metal-only change has no fixed start database. Two builds of one commit parted from the resize stage on (runs 018 and 020), so a rebuilt ``slc_eco`` differed from release 1.0's in placement and sizing, and a revision checked against one would not be metal-only against the other.
      - Serious
-     - ``slc_frame`` is made and checked against the ``slc_eco`` of the same ``make signoff`` run, and the three revisions are released together. The flow was made repeatable first (the scan stitch removes its tie cells in the order of their nets' names, release 1.0.1), and ``slc`` and ``slc_eco`` are signed off again in that run.
+     - ``slc_frame`` is made and checked against the ``slc_eco`` of the same ``make signoff`` run, and the revisions are released together. The flow was made repeatable first (the scan stitch removes its tie cells in the order of their nets' names, release 1.0.1), and ``slc`` and ``slc_eco`` are signed off again in that run.
      - Clean builds of one commit compared stage by stage, identical byte for byte through ``slc_eco``'s final database: two side by side in run 020, the release 1.0.1 build of run 021 against them, and run 022's against run 021's; the frozen check of ``slc_frame`` against the same run's ``slc_eco`` (run 022, pass: ports, clock tree, base layers, pins, pin order, outline and TopMetal1 unchanged, no cell added, removed, resized or moved)
    * - DR-14
      - Holding Metal5 with ``layers`` would fail the frozen check, because Metal5 carries signals in the south strip and the detailed router reworks the nets beside those it routes. The pin-move ECO rerouted 1,304 nets against the 952 that its stages unrouted (run 019).

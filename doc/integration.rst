@@ -31,7 +31,7 @@ floorplan, pins and pin order.
 2 Revisions
 ===========
 
-The block ships in three revisions. The base ``slc`` is the routed block of the
+The block ships in four revisions. The base ``slc`` is the routed block of the
 full flow. The pin-move ECO ``slc_eco`` is made on the base database for the
 top level's revised floorplan, in which the receiver's ports face west.
 The ECO moves the ``sw_*`` pins, pulls their input buffers and hold delay
@@ -44,41 +44,58 @@ narrower than half the box, which widens the corridor below it, through
 which every moved net runs (runs 015 and 016). The slot-order revision
 ``slc_frame`` is made on the final database of ``slc_eco`` from the same
 run, and changes only the field order of the output slots and the wiring
-that carries it (section 11). The differences between the revisions are
-given below.
+that carries it (section 11). The quality-1 veto revision ``slc_qual`` is
+made on the final database of ``slc_frame`` from the same run, and adds the
+veto of bits 3:2 of COIN_REQ (section 5.1 of Small-wheel coincidence unit:
+ports, frames, registers and tables) from the base's spare cells, with wiring
+changes only (sections 8.3 and 8.4 of Small-wheel coincidence unit:
+specification). The differences between the revisions are given below.
 
 .. list-table:: Differences between the revisions
    :header-rows: 1
-   :widths: 22 20 34 24
+   :widths: 16 16 28 20 20
 
    * - Item
      - slc
      - slc_eco
      - slc_frame
+     - slc_qual
    * - Small-wheel pins (``sw_*``)
      - Notch's north-facing edge, Metal2
      - Notch's east-facing edge, Metal3
      - As ``slc_eco``
+     - As ``slc_frame``
    * - ``sw_*`` input budget
      - 3.3 ns
+     - 4.4 ns
      - 4.4 ns
      - 4.4 ns
    * - ``cand_*`` output budget
      - 3.0 ns
      - 4.2 ns
      - 4.2 ns
+     - 4.2 ns
    * - Output slot layout
      - pT code in bits 11:8 of a slot
      - As ``slc``
      - pT code in the top bits (section 11.1)
+     - As ``slc_frame``
+   * - COIN_REQ bits 3:2
+     - Read 0, writes ignored
+     - As ``slc``
+     - As ``slc``
+     - Q1_VETO, read and write, reset 0: software writes 0 to them unless it
+       means to veto, and a read-back check compares bits 3:0
    * - Standard cells added, resized or moved
      - None
      - Against the base, run 024: 545 by sign-off's frozen check (limit 2,000): 30 added, 0 removed, 9 resized, 506 moved; 1,298 nets rerouted. The frozen check leaves out the antenna diodes: with the 222 added and 11 moved, 776 of 2,000; the own count of cells with a function is 543 (504 moved) (scripts/eco_changes.py, runs/eco/cell_changes.txt)
      - None against ``slc_eco`` (limit 0, section 11.3)
+     - None against ``slc_frame`` (limit 0); no signed-off figure yet
    * - Sign-off
      - Runs 019 to 022 and 024, SIGNOFF PASS
      - Runs 019 to 022 and 024, SIGNOFF PASS
      - Runs 022 and 024, SIGNOFF PASS
+     - Not signed off yet
 
 Everything else is to be identical in ``slc`` and ``slc_eco``: the function (the
 ECO must be proved equivalent to the frozen RTL), the eight macros and their
@@ -302,8 +319,8 @@ adds to these figures, within the chip's budget.
 ======
 
 In scan shift ``test_mode`` and ``scan_en`` are 1, every clock gate is open,
-``core_rst_n`` bypasses its synchronizer and must be held high, and both
-clocks run at 25 MHz. Chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
+``core_rst_n`` bypasses its synchronizer, ``core_rst_n`` and ``hresetn`` are
+both held high, and both clocks run at 25 MHz. Chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
 In functional operation ``test_mode`` and ``scan_en`` must be 0, and
 ``scan_out`` is then 0. The chains of run 019 are given below.
 
@@ -355,8 +372,9 @@ directly.
 ``make views`` builds the views of each revision in a folder of its own.
 The views of the base are in ``build/views/slc/`` (``make views-slc``
 builds them alone), those of the ECO in ``build/views/slc_eco/``
-(``make views-slc_eco``) and those of ``slc_frame`` in
-``build/views/slc_frame/`` (``make views-slc_frame``). Each needs its
+(``make views-slc_eco``), those of ``slc_frame`` in
+``build/views/slc_frame/`` (``make views-slc_frame``) and those of
+``slc_qual`` in ``build/views/slc_qual/`` (``make views-slc_qual``). Each needs its
 revision's sign-off run first, which ``make signoff`` makes. Each folder holds the files below, where REV is the revision's
 name. The corners are slow (1.08 V, 125 C), typical (1.2 V,
 25 C) and fast (1.32 V, -40 C).
@@ -391,8 +409,8 @@ name. The corners are slow (1.08 V, 125 C), typical (1.2 V,
 ``slc_frame`` serves a central-trigger serializer that takes each output
 candidate with its pT code in the top bits, so that it can compare slots
 without unpacking them. It is a metal-only ECO on the final database of
-``slc_eco`` from the same ``make signoff`` run, and the three revisions are
-built, signed off and released together (runs 022 and 024). How the change is made
+``slc_eco`` from the same ``make signoff`` run, and the four revisions are
+built, signed off and released together. How the change is made
 and checked is given in section 8 of Small-wheel coincidence unit:
 specification.
 
@@ -439,9 +457,10 @@ pin order and the outline against ``slc_eco``. The clock-tree difference of
 delay and skew the same to the picosecond). In run 024 the latest
 ``core_clk`` sink arrives 4 ps earlier at the slow and the fast corner
 (2.501 against 2.505 ns, 1.118 against 1.122 ns) and the skew is 5 and
-4 ps lower; the clock-tree cells and the wires of that sink's clock net
-are the same, so the change is taken to come through the coupling of
-the signal wires around it that the router reworked (not traced).
+4 ps lower: the detailed router of the change reworked the wires of 20
+clock nets, among them the trunk net ``clknet_2_0_0_u_align.bw_clock`` on
+that sink's path, which came out 45 ohm and 1.7 fF lighter (section 8.2 of
+Small-wheel coincidence unit: specification).
 
 11.3 Timing
 -----------

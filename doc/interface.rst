@@ -179,7 +179,8 @@ that crossing.
 Registers are 32 bits wide and live in the core domain. Bits not listed read 0
 and ignore writes. The register space is 0x0000 to 0x7FFF. An address in it
 that is not listed below gives an ERROR response, as does a write to a
-read-only register. Writing any value to a counter clears it.
+read-only register. RC: a read leaves the counter unchanged, and a write of
+any value clears it.
 
 ============  ===============  ======  ============  ============================
 Address       Name             Access  Reset         Bits
@@ -204,7 +205,10 @@ Bit 0 of SECTOR_MASK and COIN_REQ is sector A and bit 1 is sector B. While a
 sector is masked its candidates are sent as empty slots, its tables are not
 read by the trigger path, and its tables can be accessed from AHB. STATUS bit s
 is 1 when sector s is masked and no crossing of that sector occupies its tables.
-The counters are 32 bits and wrap modulo 2^32.
+The counters are 32 bits and wrap modulo 2^32. CROSSING_COUNT, ERROR_COUNT and
+ERROR_CAUSE change from cycle 3 of the crossing (cycle 0 being that of its
+big-wheel strobe), and BW_DROP_COUNT and SW_DROP_COUNT from the second cycle
+after the dropped strobe.
 
 5.1 Quality-1 veto
 ------------------
@@ -326,8 +330,8 @@ While the core is in reset, and until its reset has ended and been seen by the
 fabric side (at most 6 hclk cycles after the core reset synchronizer releases),
 every transfer that needs the core gets the two-cycle ERROR response, so the
 bus never hangs. A transfer in its wait states when the core reset is asserted
-ends within 4 hclk cycles. It ends with the two-cycle ERROR response, unless
-the core had answered it before the reset. The fabric side learns of the core
+ends by the fourth ``hclk`` edge after the assertion. It ends with the
+two-cycle ERROR response, unless the core had answered it before the reset. The fabric side learns of the core
 reset through a three-flop chain, so such an answer can still end the transfer
 with OKAY, at the latest in the cycle after the third ``hclk`` edge that
 follows the assertion. A read then returns the value from before the reset,
@@ -377,7 +381,9 @@ tables unchanged. The wide data registers of the pipeline have no reset,
 because no token can read them before a crossing has loaded them. While it is 0 no frame is accepted and no frame is sent. A
 big-wheel strobe in the first cycle after the synchronizer releases (the third
 ``core_clk`` edge after ``core_rst_n`` rises) is accepted as the first crossing,
-with no sequence check. The fabric side answers ERROR to transfers needing the
+with no sequence check. Strobes of either link at the first and second
+``core_clk`` edges after ``core_rst_n`` rises are ignored and counted nowhere.
+The fabric side answers ERROR to transfers needing the
 core while it is in reset (section 7.3).
 
 ``hresetn`` is the AHB bus reset. It is asserted asynchronously and released
@@ -400,6 +406,7 @@ hresetn        160 ns (8 hclk)     A request that reached the core is answered a
 =============  ==================  ================================================
 
 In scan mode (``test_mode`` 1) the core reset synchronizer passes
-``core_rst_n`` directly. In shift (``scan_en`` 1) every clock gate is open and
-the eight chains shift from ``scan_in`` to ``scan_out``. Chains 0 to 6 are
-clocked by ``core_clk`` and chain 7 by ``hclk``.
+``core_rst_n`` directly. In shift (``scan_en`` 1) every clock gate is open,
+``core_rst_n`` and ``hresetn`` are both held high, and the eight chains shift
+from ``scan_in`` to ``scan_out``. Chains 0 to 6 are clocked by ``core_clk``
+and chain 7 by ``hclk``.

@@ -18,7 +18,7 @@ counters.
 
 The ports, frames, registers and tables are given in Small-wheel coincidence
 unit: ports, frames, registers and tables. This document gives the function,
-the pipeline, the sizes, the floorplan, the clocking and the three revisions
+the pipeline, the sizes, the floorplan, the clocking and the four revisions
 in which the block is released.
 
 2 Function
@@ -170,10 +170,11 @@ shorter of the two periods less the synchronizer's settling margin, with a
 hold false path.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
-``scan_en`` are 1, both clocks run at 25 MHz, every clock gate is open and the
-core reset synchronizer passes the reset pin. Eight chains are stitched by
-location: chains 0 to 6 on ``core_clk`` and chain 7 on ``hclk``, and no chain
-mixes clocks or ends on the first stage of a synchronizer.
+``scan_en`` are 1, both clocks run at 25 MHz, every clock gate is open, the
+core reset synchronizer passes the reset pin, and ``core_rst_n`` and
+``hresetn`` are both held high while the chains shift. Eight chains are
+stitched by location: chains 0 to 6 on ``core_clk`` and chain 7 on ``hclk``,
+and no chain mixes clocks or ends on the first stage of a synchronizer.
 
 5 Size
 ======

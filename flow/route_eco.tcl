@@ -320,8 +320,8 @@ dict for {name checks} $over_limit {
 utl::info FLW 118 "$cap_buffers drivers over their slew or capacitance limit buffered at the pin"
 # The nets that a round changes are routed anew and read worse once
 # extracted than their placement estimate: rounds that repaired to +0.05 ns
-# read -0.286 and -0.114 ns after routing (run 007). The margin is 0.12 ns,
-# above the floor of +0.115 ns that a round counts as repaired.
+# read -0.286 and -0.114 ns after routing (run 007). The margin is 0.135 ns,
+# 5 ps above setup_floor, from which a round counts as repaired.
 repair_timing -setup -setup_margin 0.135 -repair_tns 100 -max_passes 100 -skip_buffer_removal -skip_pin_swap
 
 # ----------------------------------------------------------------------------
